@@ -1,0 +1,44 @@
+{
+  "top": "soapberry",
+  "files": [
+    "rtl/soap_clock_gate.sv",
+    "rtl/soap_sync.sv",
+    "rtl/soap_reset_sync.sv",
+    "rtl/soap_sram_sp.sv",
+    "rtl/soap_sram_tp.sv",
+    "rtl/soap_mac_lane.sv",
+    "rtl/soap_forward.sv",
+    "rtl/soap_regfile.sv",
+    "rtl/soap_fetch.sv",
+    "rtl/soap_decode.sv",
+    "rtl/soap_agu.sv",
+    "rtl/soap_dmem.sv",
+    "rtl/soap_pmem.sv",
+    "rtl/soap_stream_in.sv",
+    "rtl/soap_stream_out.sv",
+    "rtl/soap_control.sv",
+    "rtl/soapberry.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.69, "target_ns": 7.69},
+    {"port": "fe_clk", "period_ns": 10.172, "target_ns": 10.172}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "soapberry_tb",
+    "files": ["tb/soap_model.sv", "tb/soapberry_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/soap_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_fir_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

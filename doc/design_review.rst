@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by passes that had only the
+requirements and the plan, and later changes to the architecture got the same
+treatment. Each row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument, and runs of the flow by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A MAC that names either half of any of 48 registers needs 20 bits of
+       register fields, so four MACs and two loads take 160 bits, two bundles
+       per tap, and the FIR takes 8,192 cycles.
+     - high
+     - A 32-bit quad operation: lane k takes halfword k of a pair, one
+       halfword is broadcast, and a group of four accumulators is named. The
+       inner-loop bundle is 64 bits.
+     - ``workload`` (``fir_cycles`` at most 4,128); quad encoding cases in
+       ``hazards`` against the model
+   * - R2
+     - With a registered ``result_ready``, ready 0,1,0,1,1 at edges 0 to 4
+       repeats a word at edge 4, or loses one if the register loads early.
+     - high
+     - ``result_ready`` enables the output register through one gate, with a
+       3.26 ns budget, the one exception to the input rule.
+     - ``streams`` (random ready, every word once and in order); port timing
+       on ``result_ready`` at placement and sign-off
+   * - R3
+     - ``fe_rst_n`` alone with write pointer 5 and read pointer 3: the Gray
+       write pointer drops to 0 and the read side sees 13 words. With
+       ``rst_n`` alone, ``sample_ready`` stays high while the logic behind it
+       is in reset.
+     - high
+     - Either reset resets the FIFO, skid buffer, ``sample_ready`` and parser,
+       asserted in both domains and released by a synchronizer in each. The
+       FIFO is flushed, never one pointer reset alone. After ``rst_n`` alone
+       ``sample_ready`` waits for an ``fe_rst_n`` pulse.
+     - ``reset_core``, ``reset_fe``, ``reset_min``; the crossings check in
+       sign-off
+   * - R4
+     - A Y store in bundle i and a Y load in bundle i+1 need port A at the same
+       edge, and the address path had 1 to 2 ns, not 5 ns.
+     - medium
+     - Every port-A access uses one fixed edge, with address, data and
+       enables registered at the memory.
+     - ``collide`` (store then load, same and different words, both
+       memories); placed timing of the memory input registers
+   * - R5
+     - A 320-halfword circular buffer at base 0 with the pointer at 318 reads
+       words 79 and 80 and returns halfwords 318 to 321, not 318, 319, 0, 1.
+     - medium
+     - Modulo buffers have base and length in 128-bit units, and the AGU gives
+       the wrapped next word, which lies in the other bank.
+     - ``modulo`` (every offset of the last word, delay-line FIR across the
+       wrap)
+   * - R6
+     - A one-bundle loop at parcel 4 needs two line reads per pass. A loop set
+       up in ID just before a one-line body is three cycles behind the F1
+       decision and uses a stale count.
+     - medium
+     - Loop bodies start on a line; ``LOOP`` names its start line and end
+       parcel, so it can be set up well ahead; the interface specification
+       states a setup distance of 6 fetched lines; level 1 reloads on exit.
+     - ``loops`` (counts 0 and 1, one-bundle and full-line bodies, nesting with
+       the inner loop at the end of the outer), ``workload``
+   * - R7
+     - A MAC to R5 in bundle n and a load to R4:R5 in bundle n+1 write in the
+       wrong order, and a MAC and a load to R5 in one bundle write in
+       different cycles, so no conflict is seen.
+     - medium
+     - Writes take effect in program order (a load in the same cycle as an
+       older lane write wins), and one-bundle conflicts have a stated winner
+       and set ``ERR_WRITE``.
+     - ``hazards`` (distances 0 to 5)
+   * - R8
+     - Lane 0 holds 0x7F_FFFF_F000 and a saturating MAC adds 0x3FFF_0001.
+       EX2 gives a wrapped value, EX3 writes 0x7F_FFFF_FFFF, and a dependent
+       MAC takes the EX2 value, so the result depends on the distance.
+     - medium
+     - Accumulation wraps with a sticky flag. Only accumulate results take the
+       EX2 loop; other results are interlocked (see A2).
+     - ``hazards`` (round, saturate and shift then a dependent MAC at
+       distances 1 to 4)
+   * - R9
+     - A two-port data pin driven from a flip-flop beside it: hold 1.03 ns
+       against 0.34 ns clock to output, -0.43 to -0.23 ns with a 0.3 to 0.5 ns
+       advance, up to 1,460 delay cells.
+     - medium
+     - Macro clock advance of at least 0.8 ns (slow) and 0.35 ns (fast);
+       remaining macro-input hold repaired at base with a 60 ps margin.
+     - clock-tree run record with the measured advance; macro-pin hold at both
+       corners in sign-off; hold-buffer area share at base and after the ECO
+   * - A1
+     - A store in ID at cycle 0 must have its data registered at the memory by
+       the end of cycle 0 for the edge that ends RR, but the register is read
+       in cycle 1, so the data misses the edge. Delaying only stores breaks
+       the port order of R4.
+     - high
+     - Store data is read and rounded in RR; every port-A access moves to the
+       edge that ends EX1. Load-to-use becomes four, within the limit.
+     - ``collide``, ``hazards``; placed timing of the memory input registers
+   * - A2
+     - A rounded result written in EX3 reaches a MAC of the next bundle only
+       through a sixth input of the EX2 mux, or through a path from EX3 into
+       the operand register of a bundle stalled one cycle, whose EX1 does not
+       yet have the value.
+     - medium
+     - Results that are not plain accumulates reach every operand through the
+       register-read bypass at a distance of four cycles, and the decoder
+       stalls up to three cycles. Nothing is added to the loop.
+     - ``hazards``, ``random`` against the model, which counts the stalls in
+       the run length
+   * - A3
+     - The FIR needs four stores per block, but with a window and a
+       coefficient load in every bundle no slot is free, and the next block's
+       first MAC overwrites the accumulators four cycles before a store may
+       read them.
+     - high
+     - Taps 8 to 11 take coefficients from registers, freeing four Y slots;
+       blocks alternate between two accumulator groups; the coefficient buffer
+       skips by a modifier. The schedule is in the interface specification,
+       Programming notes.
+     - ``workload``
+   * - A4
+     - With both inner loops of a two-block outer body set up inside it, a
+       setup rule in address order fails after the outer loop-back.
+     - medium
+     - The setup distance counts lines in fetch order, and fetch never runs
+       more than 6 lines ahead of decode.
+     - ``workload``, ``loops``
+   * - C1
+     - ``fe_rst_n`` clears the parser's enable and address flip-flops
+       asynchronously while the memory and control registers they feed keep
+       running, so a write can land with a partly cleared address.
+     - high
+     - ``fe_rst_n`` reaches the ``clk`` side only through a synchronizer,
+       assertion included, and clears the parser and read side synchronously;
+       a write in progress completes whole or not at all. The minimum reset
+       length covers it.
+     - ``reset_fe``, ``reset_min``
+   * - C2
+     - At power-up ``fe_rst_n`` is released before ``rst_n``. A lock set while
+       ``rst_n`` alone is low keeps ``sample_ready`` low forever.
+     - high
+     - The lock is set only if ``sample_ready`` has been high since the last
+       ``fe_rst_n``. Both release orders are specified.
+     - ``reset_min`` (both orders)
+   * - C3
+     - Store data must reach the memory a stage before the register file is
+       read (same case as A1).
+     - high
+     - As A1.
+     - as A1
+   * - C4
+     - A program packet that arrives while the core runs, if it waits for a
+       halt, blocks the samples the program polls for and the register write
+       that would stop it.
+     - medium
+     - Such a packet is read to its end, discarded and flagged
+       (``ERR_PROG``); later packets proceed.
+     - ``collide``, ``errors``

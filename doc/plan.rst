@@ -1,0 +1,337 @@
+Soapberry-DSP implementation plan
+=================================
+
+Soapberry-DSP is the signal-processing core of one receive chain of a
+narrowband base-station baseband chip, which carries two of them. It is a
+quad-MAC VLIW processor with 8 KB of program memory and two 8 KB data
+memories, fed by a 64-bit sample stream on the front-end clock and emptied by
+a 64-bit result stream on the main clock. It is built in IHP SG13G2 as one flat
+hardened level, ``soapberry``, at 130 MHz. The programmer's view, the ports,
+the packets and every collision rule are in the interface specification
+(``doc/interface.rst``). This note covers the implementation: the
+pipeline, memories, clocks and resets, floorplan, power grid, test and the
+budgets behind them.
+
+The block is flat because the accumulate forwarding loop spans all four lanes
+and the register file. A lane partition would put the tightest loop of the
+design across partition ports. Since the design is one level, its own timing
+is flat timing, and no separate flat-timing run is needed.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - main clock ``clk``
+     - 130 MHz (7.69 ns) at slow 1.08 V 125 C with 5% OCV, setup uncertainty
+       230 ps, hold uncertainty 40 ps (60 ps in the ECO revision)
+   * - front-end clock ``fe_clk``
+     - 98.304 MHz (10.172 ns), asynchronous to ``clk``, setup uncertainty
+       300 ps
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 25 MHz
+   * - hold
+     - slow and fast corners
+   * - maximum transition
+     - 1.2 ns (0.8 ns in the ECO revision)
+   * - hold buffers
+     - under 2% of standard-cell area after the ECO
+   * - sample stream
+     - input and output delay 4.1 ns
+   * - result stream
+     - input and output delay 4.2 ns
+   * - ``done``
+     - output delay 3.85 ns
+   * - utilization
+     - 63% at the start, outline 4:3, within 7 mm2
+   * - static IR drop
+     - 3% per rail
+   * - throughput
+     - 64-tap FIR over 256 samples in at most 4,128 cycles (4,096 plus fill)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - content
+   * - ``soap_mac_lane`` (x4)
+     - 16x16 multiplier, 40-bit accumulate, add, shift, round, saturate,
+       lane flags
+   * - ``soap_forward``
+     - accumulate forwarding network between the four lanes
+   * - ``soap_regfile``
+     - ``NUM_DATA_REGS`` x 40-bit registers, 14 read and 8 write ports
+   * - ``soap_fetch``
+     - line fetch, fetch buffer, predecode, bundle aligner, loop stack
+   * - ``soap_decode``
+     - slot decode, dispatch, interlock, write order, branch, error flags
+   * - ``soap_agu`` (x2)
+     - post-modify, modulo and bit-reversed address generation
+   * - ``soap_dmem`` (x2)
+     - X or Y memory, two banks of two two-port macros, port A and port B
+   * - ``soap_pmem``
+     - four single-port macros as one 128-bit line
+   * - ``soap_stream_in``
+     - skid buffer, crossing FIFO, packet parser, reset scheme of the front end
+   * - ``soap_stream_out``
+     - result engine, output FIFO, output register
+   * - ``soap_control``
+     - control registers, start and halt, flags, run length, ``done``
+   * - wrappers
+     - ``soap_sram_sp``, ``soap_sram_tp``, ``soap_clock_gate``,
+       ``soap_sync``, ``soap_reset_sync``
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fetch and lanes
+     - loads and stores
+   * - F1
+     - next line address (sequential, loop-back, redirect), driven to the
+       program memory, which samples it at the end of F1
+     -
+   * - F2
+     - program memory access, line captured at the macro
+     -
+   * - F3
+     - bundle align from the fetch buffer
+     -
+   * - ID
+     - decode, register read addresses, interlock, forwarding selects
+     - AGU address and update
+   * - RR
+     - register read and bypass
+     - store data read and rounded; address, data and enables registered
+       at the memory
+   * - EX1
+     - Booth recoding and partial-product compression
+     - port-A clock edge at the end of EX1
+   * - EX2
+     - accumulate: forwarding mux and 40-bit add
+     - SRAM access, read data captured at the macro
+   * - EX3
+     - shift, round, saturate
+     - bank merge, halfword align, transport, register write
+   * - WB
+     - register write
+     -
+
+Store data cannot be registered at the memory in ID, because the register file
+is read in RR. Every port-A access, load or store, therefore uses the edge that
+ends EX1, so stores and loads keep one order and never meet on the port. The
+load-to-use distance is four bundles, the limit that the requirements allow.
+A taken branch resolves in RR, and its target issues five cycles after the
+branch (six when the target bundle crosses a line).
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+Any lane's accumulate result must feed any lane's accumulate in the next
+cycle. The four EX2 result registers and the register operand feed a
+five-input mux, then a 3:2 compressor with the two product vectors from EX1,
+then a 40-bit adder. The mux select is computed in EX1 and registered. Every
+other bypass of the accumulate operand (distances 2 to 4) is resolved ahead of
+EX2, so the loop holds nothing else.
+
+.. list-table:: Accumulate loop budget, slow corner
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 7.69
+   * - setup uncertainty
+     - 0.23
+   * - flip-flop clock to output and setup
+     - 0.55
+   * - 5% late derate on about 5.5 ns of path
+     - 0.28
+   * - left for mux, compressor, adder and the wire between lanes
+     - 6.63
+
+The four EX2 stages are placed together beside the register file, so the wire
+between lanes stays under about 300 um.
+
+SRAM read and macro clock advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow-corner access time is 6.4 ns for the single-port macro and 6.6 ns for
+the two-port macro. Read data is captured in flip-flops at the macro pins with
+no logic in between. Without an advance the read path leaves 7.69 - 6.6 - 0.23
+- 0.15 (setup) - 0.33 (5% of the access) = 0.38 ns before the wire to the
+capture flip-flops and the tree's skew, and the macro inputs fail hold: the
+two-port data and mask pins need up to 1.03 ns and the address 0.93 ns at the
+slow corner, against 0.34 ns from a flip-flop beside the pin.
+
+The macro clock pins therefore get a planned advance over the register tree's
+mean arrival of at least 0.8 ns at the slow corner and 0.35 ns at the fast
+corner. At the slow corner this gives the read path 1.18 ns and the registered
+macro inputs 0.34 + 0.8 - 1.03 = 0.11 ns of hold slack before repair, and
+leaves the inputs about 1 ns of setup slack. The program-memory address comes
+from the F1 select logic straight to the macro, which samples it at its
+advanced edge, so F1 has 7.69 - 0.8 - 0.23 - 0.3 (macro setup) = 6.36 ns. Any
+macro input still short of hold is repaired in the base revision with a 60 ps
+margin, so that the ECO's higher hold uncertainty does not reopen it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - outside
+     - inside, after uncertainty
+   * - ``sample_data``, ``sample_valid``
+     - ``fe_clk``
+     - 4.1
+     - 10.172 - 4.1 - 0.30 = 5.77
+   * - ``sample_ready``
+     - ``fe_clk``
+     - 4.1
+     - 5.77
+   * - ``result_data``, ``result_valid``, ``done``
+     - ``clk``
+     - 4.2 (3.85 for ``done``)
+     - 3.26 (3.61)
+   * - ``result_ready``
+     - ``clk``
+     - 4.2
+     - 3.26, through one gate to the output register's enable
+
+``result_ready`` is the one input that reaches logic before a flip-flop. An
+output stream with a registered ready must either halve its rate or repeat a
+word, so the ready enables the output register directly. Every other input is
+captured by a flip-flop with no logic in front, and every output comes from a
+flip-flop, so the port budgets hold with the port registers placed near their
+pins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organisation
+   * - program
+     - 4 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um
+     - one 128-bit line per access, 8 KB
+   * - X data
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x 219.77 um
+     - two banks of 64 bits, interleaved by word, 8 KB
+   * - Y data
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - as X
+
+Macro area is 4 x 0.0797 + 8 x 0.1507 = 1.524 mm2. The two-port macros have no
+collision logic, so ``soap_dmem`` compares the rows of port A and port B and
+holds port B off for a cycle. BIST inputs are tied inactive, ``A_DLY`` and
+``B_DLY`` are tied high, and ``MEN`` is held low while ``scan_en`` is high.
+
+Clocks and resets
+-----------------
+
+Every macro and every core register runs on ``clk``. Only the write side of
+the input FIFO, the sample skid buffer and the front end's reset synchronizers
+run on ``fe_clk``. The crossing is an asynchronous FIFO with Gray pointers
+through ``soap_sync``, bounded by ``set_max_delay`` of one ``clk`` period and
+free of hold checks.
+
+Each reset asserts asynchronously and is released through its own
+synchronizer. In the ``fe_clk`` domain the raw reset clears only
+``sample_ready`` at once. The rest of the front end, and in the ``clk`` domain
+the parser and the FIFO's read side, are cleared synchronously from a
+synchronized copy, because an asynchronous clear of the parser's write enable
+and address could corrupt a write into logic that stays out of reset. The FIFO
+is flushed by setting its read pointer to the synchronized write pointer,
+never by resetting one pointer alone. The minimum reset length of 8 cycles of
+the slower clock covers the two synchronizer stages in each domain, the
+pointer updates still crossing, and the flush. The reset rules seen at the
+ports are in the interface specification, Resets.
+
+Clock gating is explicit through ``soap_clock_gate`` (``sg13g2_slgcp_1``,
+test enable on ``scan_en``): one gate for each data register, and gates for
+each lane's pipeline, each AGU and the fetch buffer.
+
+Test
+----
+
+The design is full scan. Synthesis keeps plain flip-flops. The flow swaps them
+for scan flip-flops after the floorplan and stitches eight chains by location
+after the first global placement. Chains 0 to 6 hold ``clk`` registers and are
+balanced within 2%, chain 7 holds the ``fe_clk`` registers, and no chain mixes
+clocks or ends on a synchronizer's first stage. Chains are ordered inside leaf
+clock groups, so that shift paths keep their hold margin. ``scan_en`` gets a
+buffer tree.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle sized so that standard-cell area (after the
+scan swap) plus macro area is 63% of the core area less the PLL keep-out. The
+derivation from the synthesized netlist is in ``runs/``, and the outline is
+fixed at RTL freeze.
+
+* A 400 x 400 um keep-out at the northeast die corner, for the chip's PLL and
+  its guard ring, is a placement and routing blockage on every layer, the
+  power grid included.
+* X memory is a stack of four two-port macros on the west edge and Y memory
+  the same on the east edge, each from the south core edge upwards. In each
+  bank the lower macro is mirrored (MX, pins up) and the upper one is not (R0,
+  pins down), so the two macros of a bank face a channel of about 100 um. That
+  channel holds the bank's capture, address and data registers. A bank has 216
+  signal pins per macro on its inner edge, and about 410 registers for both
+  ports, which fill about 40% of a 685 x 100 um channel with their logic.
+  Banks sit about 20 um apart back to back.
+* Program memory is a row of four single-port macros along the north edge
+  from the northwest corner, pins down toward the fetch unit.
+* The register file sits in the middle of the open region between the two
+  stacks, with the lanes on both sides and their EX2 stages together. Decode
+  lies between the register file and fetch.
+* Sample pins are on the west edge between the top of the X stack and the
+  program memory row, with the input FIFO and parser behind them. Result pins
+  and ``done`` are on the south edge between the stacks, with the result
+  engine behind them. Clock, reset and test pins are on the north edge between
+  the program memory and the keep-out, the clocks nearest the keep-out. The
+  east edge has no pins.
+* Macros keep R0 or MX, since the two-port pins are Metal2 on one long edge
+  and a rotated macro would put them on a side.
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so no
+signal crosses a macro except on Metal5. The 128 bits of operand bus leave the
+bank channels over those blockages toward the 14-read-port register file.
+
+Power grid
+----------
+
+Metal1 follow-pins, Metal5 straps and TopMetal1 straps, with a Metal5 macro
+grid that crosses each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). The block's supply pins are on TopMetal1, and TopMetal2 is left to
+the chip. Static IR drop is analysed with the grid fed where the chip's
+TopMetal2 straps would cross the TopMetal1 pins, at the pitch stated in the
+integration notes, and must stay within 3% per rail. The chip's own grid takes
+its share of drop above that.
+
+ECO revision
+------------
+
+The industrial-temperature stepping raises hold uncertainty to 60 ps and lowers
+the transition limit to 0.8 ns on the routed base database. The clock tree,
+macros and existing flip-flops stay frozen, and at most 3% of instances may be
+added, resized or moved. The base flow leaves placement room near the
+flip-flops for that.
