@@ -1,0 +1,35 @@
+# OUTLINE
+# A 4:3 die sized by scripts/derive_outline.tcl (make outline) so that cells after the
+# scan swap plus macros fill 63% of the core less the PLL keep-out.
+export DIE_WIDTH = 2520
+export DIE_HEIGHT = 1890
+export CORE_MARGIN_UM = 10
+
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+  $(shell echo $(DIE_WIDTH) $(CORE_MARGIN_UM) | awk '{print $$1 - $$2}') \
+  $(shell echo $(DIE_HEIGHT) $(CORE_MARGIN_UM) | awk '{print $$1 - $$2}')
+
+# PLL keep-out at the northeast die corner
+export KEEPOUT_SIZE_UM = 400
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export BANK_CHANNEL_UM = 100
+export BANK_GAP_UM = 20
+export PMEM_GAP_UM = 20
+export BANK_SLICE_UM = 80
+
+# ROUTING LAYERS
+# Signals stay on Metal1 to Metal5, TopMetal1 carries the grid and TopMetal2 is the chip's.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ROWS, TRACKS AND GRID
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
