@@ -265,7 +265,7 @@ Control registers
      - 64-bit words sent at each halt (0 to 1024)
 
 ``CTRL`` bit 0 (start) while the core is halted starts it at ``START_ADDR``,
-with the loop stack cleared and the data and AGU registers as the last run left
+with the loop stack and both loop count registers cleared and the data and AGU registers as the last run left
 them. A start that arrives while the result engine is still sending waits in
 the parser until the status word has been sent. A start while the core runs
 is ignored and sets ``ERR_START``.
@@ -340,7 +340,8 @@ the status word is sent.
      - ``ERR_BRANCH``
      - a taken branch while a loop is active
 
-The flags are sticky. Only ``rst_n`` and ``CTRL`` bit 2 clear them.
+The flags are sticky. Only ``rst_n`` and ``CTRL`` bit 2 clear them. A flag
+set in the same cycle as the clear stays set.
 
 ``done`` rises in the cycle after the core halts and falls in the cycle after
 the next start is accepted. The core is halted once the last issued bundle
@@ -724,6 +725,11 @@ active; otherwise a level that ends its last pass becomes inactive, and level
 0 ending its last pass also clears level 1. Where both levels end on the same
 parcel, level 1 is handled first. ``LOOP`` with its end parcel before parcel 0
 of its start line sets ``ERR_LOOP`` and activates nothing.
+
+The end parcel must be the last parcel of a bundle, and an inner body must
+lie inside its outer body. If the end parcel falls inside a bundle, that
+bundle is cut after the end parcel on every pass that loops back, and no flag
+is set. A taken branch clears both levels.
 
 Loop setup distance. The bundle that holds a ``LOOP`` must issue before fetch
 reaches the loop's end line: at least 6 lines must be fetched after the line

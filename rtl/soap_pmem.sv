@@ -1,0 +1,85 @@
+// Program memory of four single-port macros read as one 128-bit line.
+module soap_pmem (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         fetch_read,
+  input  logic [8:0]   fetch_line,
+  output logic [127:0] fetch_rdata,
+  input  logic         load_valid,
+  input  logic [9:0]   load_half,
+  input  logic [63:0]  load_data
+);
+
+  logic [8:0]   macro_addr;
+  logic         macro_read;
+  logic [1:0]   half_write;   // half-line 0 is words 0 and 1, half-line 1 words 2 and 3
+  logic [127:0] macro_dout;
+
+  // A program write only happens while the core is halted, so it simply takes the port.
+  assign macro_addr = load_valid ? load_half[9:1] : fetch_line;
+  assign macro_read = fetch_read & ~load_valid;
+  assign half_write[0] = load_valid & ~load_half[0];
+  assign half_write[1] = load_valid & load_half[0];
+
+  // MACROS
+  soap_sram_sp u_word0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (half_write[0] | macro_read),
+    .wen     (half_write[0]),
+    .ren     (macro_read),
+    .addr    (macro_addr),
+    .din     (load_data[31:0]),
+    .bm      ({32{1'b1}}),
+    .dout    (macro_dout[31:0])
+  );
+
+  soap_sram_sp u_word1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (half_write[0] | macro_read),
+    .wen     (half_write[0]),
+    .ren     (macro_read),
+    .addr    (macro_addr),
+    .din     (load_data[63:32]),
+    .bm      ({32{1'b1}}),
+    .dout    (macro_dout[63:32])
+  );
+
+  soap_sram_sp u_word2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (half_write[1] | macro_read),
+    .wen     (half_write[1]),
+    .ren     (macro_read),
+    .addr    (macro_addr),
+    .din     (load_data[31:0]),
+    .bm      ({32{1'b1}}),
+    .dout    (macro_dout[95:64])
+  );
+
+  soap_sram_sp u_word3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .men     (half_write[1] | macro_read),
+    .wen     (half_write[1]),
+    .ren     (macro_read),
+    .addr    (macro_addr),
+    .din     (load_data[63:32]),
+    .bm      ({32{1'b1}}),
+    .dout    (macro_dout[127:96])
+  );
+
+  // CAPTURE
+  // The macro output holds its last read, so the capture flops load in every cycle with
+  // no logic in front of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_rdata <= '0;
+    end else begin
+      fetch_rdata <= macro_dout;
+    end
+  end
+
+endmodule
