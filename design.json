@@ -21,24 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.69, "target_ns": 7.69},
-    {"port": "fe_clk", "period_ns": 10.172, "target_ns": 10.172}
+    {
+      "port": "clk",
+      "period_ns": 7.69,
+      "target_ns": 7.69
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 10.172,
+      "target_ns": 10.172
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "soapberry_tb",
-    "files": ["tb/soap_model.sv", "tb/soapberry_tb.sv"],
+    "files": [
+      "tb/soap_model.sv",
+      "tb/soapberry_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=streams +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_fe +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=collide",
+      "+test=loops",
+      "+test=hazards",
+      "+test=modulo",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/soap_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_fir_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fir_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

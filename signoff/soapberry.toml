@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/soapberry.v"
-def = "build/flow/soapberry_final.def"
-gds = "build/flow/soapberry_final.gds"
+synth = "build/base/soapberry_synth.v"
+def = "build/base/soapberry_final.def"
+gds = "build/base/soapberry_final.gds"
 
 [[mode]]
 name = "func"

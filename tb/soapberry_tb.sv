@@ -1,0 +1,1185 @@
+// Self-checking top-level testbench of the Soapberry-DSP block.
+`timescale 1ns/1ps
+
+module soapberry_tb;
+  import soap_model_pkg::*;
+
+  localparam real FE_PERIOD     = 10.172;
+  localparam int  RESET_CYCLES  = 8;
+  localparam int  NUM_DATA_REGS = 48;     // tests use R0 to R15, and R48 up for ERR_REG
+  localparam int  MAX_FAILURES  = 5;
+  localparam int  IMAGE_WORDS   = 16384;
+  localparam int  TAG_NONE      = 0;
+  localparam int  TAG_START     = 1;
+  localparam int  FIR_CYCLE_LIMIT = 4128;
+  localparam bit [4:0] READY_PATTERN = 5'b11010;   // 0,1,0,1,1 from bit 0
+  localparam bit [63:0] HALT_HALFLINE = 64'hA001_A001_A001_A001;
+  localparam int  DUMP_HALFLINE = 1023;
+
+  // PORTS
+  logic        clk = 0;
+  logic        fe_clk = 0;
+  logic        rst_n = 1;
+  logic        fe_rst_n = 1;
+  logic [63:0] sample_data = 0;
+  logic        sample_valid = 0;
+  wire         sample_ready;
+  wire  [63:0] result_data;
+  wire         result_valid;
+  logic        result_ready = 0;
+  wire         done;
+  wire  [7:0]  scan_out;
+
+  soapberry dut (
+    .clk          (clk),
+    .fe_clk       (fe_clk),
+    .rst_n        (rst_n),
+    .fe_rst_n     (fe_rst_n),
+    .sample_data  (sample_data),
+    .sample_valid (sample_valid),
+    .sample_ready (sample_ready),
+    .result_data  (result_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .done         (done),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  soap_model model;
+
+  // CLOCKS
+  real clk_period = 7.69;
+  real reset_length = RESET_CYCLES * FE_PERIOD;
+  longint clk_count = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if (clk_period > FE_PERIOD) reset_length = RESET_CYCLES * clk_period;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(FE_PERIOD / 3.0);
+    forever #(FE_PERIOD / 2.0) fe_clk = ~fe_clk;
+  end
+
+  always @(posedge clk) clk_count++;
+
+  // FAILURES
+  int failures = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  function automatic void fail(string reason);
+    failures++;
+    $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, reason, $realtime);
+    $error("%s", reason);
+    if (failures >= MAX_FAILURES) $fatal(1, "BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+  endfunction
+
+  function automatic void check_model();
+    if (model.bad) begin
+      fail($sformatf("reference model: %s", model.problem));
+      model.bad = 0;
+    end
+  endfunction
+
+  // RESET TRACKING
+  bit      checks_on = 0;
+  realtime any_reset_time = -1000.0;
+  realtime core_reset_time = -1000.0;
+  bit      ready_seen = 0;      // sample_ready high since the last fe_rst_n release
+  bit      ready_locked = 0;    // rst_n came after ready_seen, so ready waits for fe_rst_n
+  bit      start_since_reset = 0;
+
+  always @(negedge rst_n) begin
+    any_reset_time = $realtime;
+    core_reset_time = $realtime;
+    if (ready_seen) ready_locked = 1;
+    start_since_reset = 0;
+  end
+
+  always @(negedge fe_rst_n) begin
+    any_reset_time = $realtime;
+    ready_seen = 0;
+    ready_locked = 0;
+  end
+
+  // PORT CHECKS IN RESET
+  always @(negedge fe_clk) begin
+    if (checks_on) begin
+      if ($isunknown(sample_ready)) fail("sample_ready is unknown");
+      else if (sample_ready) begin
+        if ((!rst_n || !fe_rst_n) && $realtime - any_reset_time > 0.05) fail("sample_ready high while a reset is asserted");
+        else if (ready_locked) fail("sample_ready rose after rst_n alone, before fe_rst_n was pulsed");
+        else ready_seen = 1;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (checks_on) begin
+      if ($isunknown({result_valid, done})) fail("result_valid or done is unknown");
+      if (!rst_n && $realtime - core_reset_time > 0.05 && result_valid) fail("result_valid high while rst_n is asserted");
+      if (!rst_n && $realtime - core_reset_time > 0.05 && done) fail("done high while rst_n is asserted");
+      if (rst_n && done && !start_since_reset) fail("done high after rst_n with no start since");
+    end
+  end
+
+  // SAMPLE STREAM DRIVER
+  typedef struct {
+    bit [63:0] word;
+    int        tag;
+  } tx_t;
+
+  tx_t     tx_queue [$];
+  int      tx_gap_percent = 0;
+  int      tx_gap_max = 0;
+  bit      tx_hold = 0;
+  bit      tx_drop = 0;
+  longint  tx_words = 0;
+  bit      ready_before = 0;     // sample_ready at the last negedge
+  realtime drive_time = 0;
+  realtime start_time = 0;
+  int      start_count = 0;
+
+  function automatic int pick_gap();
+    if (tx_gap_max == 0 || $urandom_range(99) >= tx_gap_percent) return 0;
+    return $urandom_range(tx_gap_max, 1);
+  endfunction
+
+  longint  handshakes = 0;
+  realtime handshake_time = 0;
+  event    handshake_event;
+
+  // Handshakes are timed at the fe_clk edge itself.
+  always @(posedge fe_clk) begin
+    if (sample_valid && ready_before && any_reset_time <= drive_time && tx_queue.size() > 0) begin
+      handshakes++;
+      handshake_time = $realtime;
+      if (tx_queue[0].tag == TAG_START) begin
+        start_time = $realtime;
+        start_count++;
+        start_since_reset = 1;
+      end
+      ->handshake_event;
+    end
+  end
+
+  initial begin : sample_driver
+    int gap;
+    bit transferred;
+    gap = 0;
+    forever begin
+      @(negedge fe_clk);
+      transferred = sample_valid && ready_before && any_reset_time <= drive_time && tx_queue.size() > 0;
+      if (transferred) begin
+        void'(tx_queue.pop_front());
+        tx_words++;
+        gap = pick_gap();
+      end
+      if (tx_drop) begin
+        sample_valid = 0;
+        tx_drop = 0;
+        gap = 0;
+      end else if (transferred || !sample_valid) begin
+        if (gap > 0) begin
+          gap--;
+          sample_valid = 0;
+        end else if (tx_queue.size() > 0 && !tx_hold) begin
+          sample_valid = 1;
+          sample_data = tx_queue[0].word;
+        end else begin
+          sample_valid = 0;
+        end
+      end
+      ready_before = sample_ready;
+      drive_time = $realtime;
+    end
+  end
+
+  // RESULT STREAM MONITOR
+  int        ready_mode = 0;        // 0 always, 1 random, 2 random with 0,1,0,1,1 runs, 3 held low
+  int        ready_percent = 100;
+  int        pattern_index = 5;
+  bit [63:0] rx_log [$];
+  longint    rx_words = 0;
+  longint    rx_status = 0;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1;
+      1: return $urandom_range(99) < ready_percent;
+      2: begin
+        if (pattern_index < 5) begin
+          pattern_index++;
+          return READY_PATTERN[pattern_index - 1];
+        end
+        if ($urandom_range(7) == 0) begin
+          pattern_index = 1;
+          return READY_PATTERN[0];
+        end
+        return $urandom_range(99) < ready_percent;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void receive(bit [63:0] word, bit done_now);
+    expect_word_t e;
+    rx_words++;
+    rx_log.push_back(word);
+    if (model.expected.size() == 0) begin
+      fail($sformatf("result word %h with none expected", word));
+      return;
+    end
+    e = model.expected.pop_front();
+    if (((word ^ e.value) & e.mask) != 0)
+      fail($sformatf("result word %0d: %h, expected %h (mask %h)%s", rx_log.size() - 1, word, e.value, e.mask,
+                     e.status ? " in the status word" : ""));
+    if (e.status) begin
+      rx_status++;
+      if (!done_now) fail("status word sent while done is low");
+    end
+  endfunction
+
+  initial begin : result_monitor
+    bit offered;
+    bit [63:0] offered_word;
+    bit ready;
+    bit [63:0] word;
+    bit done_now;
+    realtime sample_time;
+    offered = 0;
+    forever begin
+      @(negedge clk);
+      if (!rst_n) begin
+        offered = 0;
+        result_ready = next_ready();
+        continue;
+      end
+      if (checks_on && offered && (result_valid !== 1'b1 || result_data !== offered_word))
+        fail($sformatf("result word %h withdrawn or changed before its transfer", offered_word));
+      ready = next_ready();
+      result_ready = ready;
+      if (checks_on && result_valid === 1'b1 && ready) begin
+        word = result_data;
+        done_now = done;
+        sample_time = $realtime;
+        if ($isunknown(result_data)) fail("result_data unknown while result_valid is high");
+        @(posedge clk);
+        if (core_reset_time <= sample_time) receive(word, done_now);
+        offered = 0;
+      end else begin
+        offered = checks_on && (result_valid === 1'b1);
+        offered_word = result_data;
+      end
+    end
+  end
+
+  // WATCHDOG
+  real watchdog_us = 3000.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL %s: watchdog after %0.1f us", test_name, watchdog_us);
+    $fatal(1, "watchdog");
+  end
+
+  // PACKETS
+  function automatic void send_word(bit [63:0] word, int tag = TAG_NONE, bit to_model = 1);
+    tx_t entry;
+    entry.word = word;
+    entry.tag = tag;
+    tx_queue.push_back(entry);
+    if (to_model) model.put_word(word);
+  endfunction
+
+  function automatic bit [63:0] header(int kind, int count, int address);
+    bit [63:0] word;
+    word = 0;
+    word[63:60] = kind;
+    word[47:32] = count;
+    word[31:0] = address;
+    return word;
+  endfunction
+
+  function automatic void send_packet(int kind, int address, bit [63:0] payload [$], bit to_model = 1);
+    send_word(header(kind, payload.size(), address), TAG_NONE, to_model);
+    foreach (payload[i]) send_word(payload[i], TAG_NONE, to_model);
+  endfunction
+
+  function automatic void write_reg(int index, bit [31:0] value, int tag = TAG_NONE);
+    send_word(header(4, 1, index));
+    send_word({32'h0, value}, tag);
+  endfunction
+
+  function automatic void start();
+    write_reg(0, 1, TAG_START);
+  endfunction
+
+  function automatic void clear_flags();
+    write_reg(0, 4);
+  endfunction
+
+  function automatic void set_out(int memory, int first, int count);
+    write_reg(2, (memory == MEM_Y ? 1024 : 0) | first);
+    write_reg(3, count);
+  endfunction
+
+  function automatic void tx_flush();
+    tx_queue.delete();
+    tx_drop = 1;
+  endfunction
+
+  // CASE FILES
+  bit [63:0] image [0:IMAGE_WORDS-1];
+  int        image_sections [$];       // first word of each program section
+
+  function automatic void read_case(string path);
+    int position;
+    for (int i = 0; i < IMAGE_WORDS; i++) image[i] = 0;
+    $readmemh(path, image);
+    image_sections.delete();
+    position = 0;
+    while (position < IMAGE_WORDS && image[position] != 0) begin
+      image_sections.push_back(position);
+      while (position < IMAGE_WORDS && image[position] != 0) position += image[position][47:32] + 1;
+      position++;
+    end
+  endfunction
+
+  // Sends the packets of one section; the caller starts the run.
+  function automatic void send_section(int section, bit to_model = 1);
+    int position = image_sections[section];
+    while (image[position] != 0) begin
+      int count = image[position][47:32];
+      for (int j = 0; j <= count; j++) send_word(image[position + j], TAG_NONE, to_model);
+      position += count + 1;
+    end
+  endfunction
+
+  // WAITING
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic fe_cycles(int count);
+    repeat (count) @(posedge fe_clk);
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    int waited = 0;
+    while ((tx_queue.size() > 0 || sample_valid) && waited < limit) begin
+      @(posedge fe_clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("%0d input words not taken after %0d cycles", tx_queue.size(), limit));
+  endtask
+
+  task automatic wait_results(int limit = 400000);
+    int waited = 0;
+    while ((tx_queue.size() > 0 || model.expected.size() > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check_model();
+    if (waited >= limit)
+      fail($sformatf("timeout with %0d input words unsent and %0d result words outstanding",
+                     tx_queue.size(), model.expected.size()));
+    cycles(8);
+  endtask
+
+  task automatic run_section(int section);
+    send_section(section);
+    start();
+    check_model();
+    wait_results();
+  endtask
+
+  task automatic run_case(string path);
+    read_case(path);
+    if (image_sections.size() == 0) fail($sformatf("no program in %s", path));
+    for (int s = 0; s < image_sections.size(); s++) run_section(s);
+  endtask
+
+  // MEMORY IMAGES
+  function automatic void fill_memory(int memory, int first = 0, int count = 1024);
+    int done_words = 0;
+    while (done_words < count) begin
+      bit [63:0] payload [$];
+      int length = $urandom_range(200, 1);
+      if (length > count - done_words) length = count - done_words;
+      for (int i = 0; i < length; i++) payload.push_back({$urandom, $urandom});
+      send_packet(memory == MEM_X ? 2 : 3, (first + done_words) % 1024, payload);
+      done_words += length;
+    end
+  endfunction
+
+  // A HALT at the top of program memory, run to read memory out through the result stream.
+  task automatic dump(int memory, int first, int count);
+    bit [63:0] line [$];
+    line.push_back(HALT_HALFLINE);
+    send_packet(1, DUMP_HALFLINE, line);
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(memory, first, count);
+    start();
+    wait_results();
+  endtask
+
+  // RESETS
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (!sample_ready && waited < limit) begin
+      @(negedge fe_clk);
+      waited++;
+    end
+    if (!sample_ready) fail($sformatf("sample_ready still low %0d fe_clk cycles after both resets released", limit));
+  endtask
+
+  task automatic power_up(bit fe_first);
+    #1;
+    rst_n = 0;
+    fe_rst_n = 0;
+    checks_on = 1;
+    model.reset_core();
+    model.reset_fe();
+    #(reset_length + 2.0);
+    if (fe_first) fe_rst_n = 1;
+    else rst_n = 1;
+    #($urandom_range(150, 1) * 1.0);
+    if (sample_ready) fail("sample_ready high with one reset still asserted");
+    if (fe_first) rst_n = 1;
+    else fe_rst_n = 1;
+    wait_ready(16);
+  endtask
+
+  // Asserts the chosen resets together for the given time.
+  task automatic pulse_reset(bit core, bit front, real length);
+    if (core) begin
+      rst_n = 0;
+      model.reset_core();
+      model.expected.delete();
+    end
+    if (front) begin
+      fe_rst_n = 0;
+      model.reset_fe();
+    end
+    #(length);
+    if (core) rst_n = 1;
+    if (front) fe_rst_n = 1;
+  endtask
+
+  // THROUGHPUT RUN
+  bit [15:0] fir_data [0:382];
+
+  task automatic test_workload();
+    int fir_cycles;
+    int mismatches;
+    power_up($urandom_range(1));
+    tx_gap_percent = 20;
+    tx_gap_max = 3;
+    ready_mode = 1;
+    ready_percent = 90;
+    read_case("tests/cases/workload.hex");
+    $readmemh("tests/cases/fir_data.hex", fir_data);
+    send_section(0);
+    wait_sent();
+    cycles(20);
+    rx_log.delete();
+    start();
+    check_model();
+
+    // Count from the first clk edge after the start handshake to the edge at which done rises.
+    while (start_count == 0) @(posedge fe_clk);
+    @(posedge clk);
+    fir_cycles = 0;
+    forever begin
+      @(negedge clk);
+      if (done) break;
+      @(posedge clk);
+      fir_cycles++;
+      if (fir_cycles > 100000) begin
+        fail("done never rose");
+        break;
+      end
+    end
+    wait_results();
+    $display("FIGURE fir_cycles %0d", fir_cycles);
+    if (fir_cycles > FIR_CYCLE_LIMIT) fail($sformatf("fir_cycles %0d above %0d", fir_cycles, FIR_CYCLE_LIMIT));
+
+    // Direct convolution, independent of the model.
+    mismatches = 0;
+    if (rx_log.size() != 65) fail($sformatf("%0d result words, expected 65", rx_log.size()));
+    else begin
+      for (int n = 0; n < 256; n++) begin
+        longint acc = 0;
+        longint y;
+        bit [15:0] seen;
+        for (int j = 0; j < 64; j++)
+          acc += longint'($signed(fir_data[j])) * longint'($signed(fir_data[64 + n - j + 63]));
+        y = (acc + 32768) >>> 16;
+        if (y > 32767) y = 32767;
+        if (y < -32768) y = -32768;
+        seen = rx_log[n / 4][16 * (n % 4) +: 16];
+        if (seen != y[15:0]) begin
+          mismatches++;
+          if (mismatches <= 3) fail($sformatf("y[%0d] = %h, convolution gives %h", n, seen, y[15:0]));
+        end
+      end
+      if (rx_log[64][31:0] != model.last_run_length)
+        fail($sformatf("run length %0d, model %0d", rx_log[64][31:0], model.last_run_length));
+    end
+  endtask
+
+  // RANDOM PROGRAMS
+  task automatic test_random();
+    string path;
+    power_up($urandom_range(1));
+    tx_gap_percent = 30;
+    tx_gap_max = 4;
+    ready_mode = 2;
+    ready_percent = 70;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+    path = $sformatf("tests/cases/random%0d.hex", seed);
+    read_case(path);
+    if (image_sections.size() == 0) fail($sformatf("no program in %s", path));
+    for (int s = 0; s < image_sections.size(); s++) begin
+      run_section(s);
+      dump(MEM_X, 0, 1024);
+      read_case(path);
+    end
+  endtask
+
+  // STREAMS UNDER BACK-PRESSURE
+  task automatic test_streams();
+    bit [63:0] payload [$];
+    power_up($urandom_range(1));
+    tx_gap_percent = 50;
+    tx_gap_max = 6;
+    ready_mode = 2;
+    ready_percent = 50;
+
+    // Whole memories in random packet lengths, one packet across the wrap.
+    fill_memory(MEM_X, 1000, 1024);
+    fill_memory(MEM_Y, 517, 1024);
+    dump(MEM_X, 0, 1024);
+    ready_mode = 1;
+    ready_percent = 25;
+    dump(MEM_Y, 0, 1024);
+
+    // Bursts across the end of memory and an empty burst.
+    ready_mode = 2;
+    ready_percent = 80;
+    dump(MEM_X, 1000, 100);
+    dump(MEM_Y, 1023, 2);
+    dump(MEM_Y, 5, 0);
+
+    // Back-to-back words with ready high, then ready mostly low.
+    tx_gap_percent = 0;
+    ready_mode = 0;
+    fill_memory(MEM_Y, 0, 300);
+    dump(MEM_Y, 0, 300);
+    tx_gap_percent = 80;
+    tx_gap_max = 2;
+    ready_mode = 2;
+    ready_percent = 10;
+    dump(MEM_X, 200, 200);
+
+    // One register packet writes three registers.
+    payload.delete();
+    payload.push_back(DUMP_HALFLINE * 4);
+    payload.push_back(1024 + 700);
+    payload.push_back(40);
+    send_packet(4, 1, payload);
+    start();
+    wait_results();
+
+    // A program across the end of program memory.
+    read_case("tests/cases/streams.hex");
+    for (int s = 0; s < image_sections.size(); s++) run_section(s);
+  endtask
+
+  // INTERRUPTED PACKETS
+  // The words of a cut packet are each old or new, and the new ones come first.
+  task automatic check_prefix(int memory, int first, int count, bit [63:0] old_words [$], bit [63:0] new_words [$],
+                              string what);
+    bit seen_old = 0;
+    int written = 0;
+    rx_log.delete();
+    model.mark_unknown(memory, first, count);
+    dump(memory, first, count);
+    if (rx_log.size() != count + 1) begin
+      fail($sformatf("%s: %0d words read back, expected %0d", what, rx_log.size(), count + 1));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (rx_log[i] == new_words[i] && !seen_old) written++;
+      else if (rx_log[i] == old_words[i]) seen_old = 1;
+      else begin
+        fail($sformatf("%s: word %0d is %h, neither old %h nor new %h after the written prefix", what, i,
+                       rx_log[i], old_words[i], new_words[i]));
+        break;
+      end
+    end
+    for (int i = 0; i < count; i++) model.poke_word(memory, first + i, rx_log[i]);
+    $display("%s: %0d of %0d words written", what, written, count);
+  endtask
+
+  // Queues a data packet of fresh words for the design only.
+  function automatic void scratch_packet(int memory, int first, int count, ref bit [63:0] old_words [$],
+                                         ref bit [63:0] new_words [$]);
+    old_words.delete();
+    new_words.delete();
+    for (int i = 0; i < count; i++) begin
+      old_words.push_back(model.peek_word(memory, first + i));
+      new_words.push_back({$urandom, $urandom});
+      if (new_words[i] == old_words[i]) new_words[i] = ~old_words[i];
+    end
+    send_packet(memory == MEM_X ? 2 : 3, first, new_words, 0);
+  endfunction
+
+  task automatic wait_handshakes(longint target);
+    while (handshakes < target) @(handshake_event);
+  endtask
+
+  // rst_n alone. If sample_ready had been high, it must stay low until
+  // fe_rst_n is pulsed, so the words offered from the first cycle after
+  // release reach the model only after that pulse.
+  task automatic core_reset_alone(real length, bit [63:0] words [$]);
+    bit locked = ready_seen;
+    rst_n = 0;
+    model.reset_core();
+    model.expected.delete();
+    tx_flush();
+    #(length);
+    rst_n = 1;
+    foreach (words[i]) send_word(words[i], TAG_NONE, !locked);
+    if (!locked) begin
+      wait_ready(16);
+      return;
+    end
+    fe_cycles(40);
+    if (tx_queue.size() != words.size()) fail("a word was taken after rst_n alone, before fe_rst_n was pulsed");
+    fe_rst_n = 0;
+    model.reset_fe();
+    #(reset_length);
+    fe_rst_n = 1;
+    foreach (words[i]) model.put_word(words[i]);
+    wait_ready(16);
+  endtask
+
+  // fe_rst_n alone, with the next words offered from the first cycle after release.
+  task automatic front_reset_alone(real length, bit [63:0] words [$]);
+    fe_rst_n = 0;
+    model.reset_fe();
+    tx_flush();
+    foreach (words[i]) send_word(words[i]);
+    #(length);
+    fe_rst_n = 1;
+    wait_ready(16);
+  endtask
+
+  task automatic both_reset(real length, bit [63:0] words [$]);
+    rst_n = 0;
+    fe_rst_n = 0;
+    model.reset_core();
+    model.reset_fe();
+    model.expected.delete();
+    tx_flush();
+    foreach (words[i]) send_word(words[i]);
+    #(length);
+    rst_n = 1;
+    fe_rst_n = 1;
+    wait_ready(16);
+  endtask
+
+  // The register read-out program, started from program memory as it stands.
+  localparam int REGDUMP_START = 3072;
+  localparam int REGDUMP_WORD  = 992;
+  localparam int REGDUMP_WORDS = 22;
+
+  task automatic regdump_resident();
+    write_reg(1, REGDUMP_START);
+    set_out(MEM_X, REGDUMP_WORD, REGDUMP_WORDS);
+    start();
+    wait_results();
+  endtask
+
+  // RESET OF THE CORE ALONE
+  task automatic test_reset_core();
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    bit [63:0] words [$];
+    longint base;
+    power_up(1);
+    tx_gap_percent = 20;
+    tx_gap_max = 3;
+    ready_mode = 1;
+    ready_percent = 80;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+    read_case("tests/cases/regdump.hex");
+    run_section(0);
+
+    // Mid-packet, then the packet sent again whole.
+    scratch_packet(MEM_Y, 200, 300, old_words, new_words);
+    base = handshakes;
+    wait_handshakes(base + 1 + $urandom_range(200, 5));
+    #($urandom_range(99) * 0.05);
+    words.delete();
+    words.push_back(header(3, 300, 200));
+    foreach (new_words[i]) words.push_back(new_words[i]);
+    core_reset_alone(reset_length * 1.5, words);
+    wait_sent();
+    regdump_resident();
+    dump(MEM_Y, 0, 1024);
+
+    // Mid-packet, the cut packet checked as a written prefix.
+    scratch_packet(MEM_X, 600, 200, old_words, new_words);
+    base = handshakes;
+    wait_handshakes(base + 1 + $urandom_range(150, 20));
+    #($urandom_range(99) * 0.05);
+    words.delete();
+    words.push_back(header(2, 0, 0));
+    core_reset_alone(reset_length, words);
+    wait_sent();
+    check_prefix(MEM_X, 600, 200, old_words, new_words, "X packet cut by rst_n");
+
+    // Mid-burst, with ready mostly low.
+    ready_percent = 30;
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(MEM_X, 0, 1024);
+    start();
+    base = rx_words;
+    while (rx_words < base + 100 && model.expected.size() > 0) @(posedge clk);
+    #($urandom_range(99) * 0.05);
+    core_reset_alone(reset_length, words);
+    cycles(50);
+    if (result_valid) fail("result stream sending after rst_n with no run");
+    ready_percent = 80;
+    dump(MEM_X, 0, 1024);
+
+    // While the core runs its store sequence.
+    read_case("tests/cases/spin.hex");
+    model.defer_run = 1;
+    send_section(0);
+    base = start_count;
+    start();
+    wait_start_accepted(base, 20);
+    core_reset_alone(reset_length * 2, words);
+    model.defer_run = 0;
+    model.mark_unknown(MEM_Y, 896, 128);
+    regdump_resident();
+    dump(MEM_X, 0, 1024);
+    fill_memory(MEM_Y, 896, 128);
+    dump(MEM_Y, 0, 1024);
+  endtask
+
+  // RESET OF THE FRONT END ALONE
+  task automatic test_reset_fe();
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    bit [63:0] words [$];
+    longint base;
+    power_up(0);
+    tx_gap_percent = 30;
+    tx_gap_max = 3;
+    ready_mode = 1;
+    ready_percent = 80;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+
+    // The core runs a long program while a packet is cut.
+    read_case("tests/cases/long.hex");
+    model.defer_run = 1;
+    send_section(0);
+    start();
+    wait_sent();
+    scratch_packet(MEM_X, 512, 200, old_words, new_words);
+    base = handshakes;
+    wait_handshakes(base + 1 + $urandom_range(150, 10));
+    #($urandom_range(99) * 0.05);
+    words.delete();
+    words.push_back(header(3, 8, 1000));
+    for (int i = 0; i < 8; i++) words.push_back({$urandom, $urandom});
+    front_reset_alone(reset_length, words);
+    wait_sent();
+    if (done === 1'b1) fail("the core halted before the packets sent during its run were taken");
+    model.finish_run();
+    model.defer_run = 0;
+    check_model();
+    wait_results();
+    check_prefix(MEM_X, 512, 200, old_words, new_words, "X packet cut by fe_rst_n");
+    dump(MEM_Y, 990, 20);
+
+    // A program packet cut while halted, then sent whole.
+    read_case("tests/cases/loops.hex");
+    base = handshakes;
+    send_section(0, 0);
+    wait_handshakes(base + 2 + $urandom_range(8));
+    words.delete();
+    front_reset_alone(reset_length, words);
+    run_section(0);
+
+    // Cut right after a header: the next word is a header again.
+    send_word(header(2, 50, 0), TAG_NONE, 0);
+    wait_sent();
+    fe_cycles(2);
+    front_reset_alone(reset_length, words);
+    run_section(1);
+    dump(MEM_X, 0, 60);
+  endtask
+
+  // RESETS AT MINIMUM LENGTH
+  task automatic test_reset_min();
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    bit [63:0] words [$];
+    power_up(1);
+    tx_gap_percent = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    fill_memory(MEM_X, 0, 128);
+    fill_memory(MEM_Y, 0, 600);
+    read_case("tests/cases/regdump.hex");
+    run_section(0);
+    words.push_back(header(2, 0, 0));
+
+    // Each reset at every half fe_clk cycle over the crossing of the fourth word of a packet.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int position = 0; position < 13; position++) begin
+        longint base;
+        int first = 8 * position;
+        string what = $sformatf("%s at %0.1f fe_clk after a handshake",
+                                kind == 0 ? "fe_rst_n" : (kind == 1 ? "rst_n" : "both resets"), 0.5 * position);
+        fill_memory(MEM_Y, 64 + $urandom_range(500), $urandom_range(20, 1));
+        wait_sent();
+        cycles($urandom_range(12));
+        scratch_packet(MEM_X, first, 6, old_words, new_words);
+        base = handshakes;
+        wait_handshakes(base + 4);
+        #(0.5 * position * FE_PERIOD + 0.25);
+        case (kind)
+          0: front_reset_alone(reset_length, words);
+          1: core_reset_alone(reset_length, words);
+          default: both_reset(reset_length, words);
+        endcase
+        wait_sent();
+        check_prefix(MEM_X, first, 6, old_words, new_words, what);
+        if (kind != 0) regdump_resident();
+      end
+    end
+
+    // Power-up order with rst_n released first.
+    rst_n = 0;
+    fe_rst_n = 0;
+    model.reset_core();
+    model.reset_fe();
+    model.expected.delete();
+    tx_flush();
+    #(reset_length);
+    rst_n = 1;
+    #($urandom_range(100, 20) * 1.0);
+    if (sample_ready) fail("sample_ready high while fe_rst_n is asserted");
+    fe_rst_n = 1;
+    wait_ready(16);
+    regdump_resident();
+  endtask
+
+  // REQUESTS THAT MEET
+  task automatic wait_done(int limit = 100000);
+    int waited = 0;
+    while (done !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail("done never rose");
+  endtask
+
+  task automatic wait_start_accepted(int base, int after_cycles);
+    while (start_count <= base) @(posedge clk);
+    while ($realtime < start_time + after_cycles * clk_period) @(posedge clk);
+  endtask
+
+  task automatic test_collide();
+    bit [63:0] payload [$];
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    expect_word_t saved [$];
+    int switched;
+    int base;
+    power_up(1);
+    tx_gap_percent = 10;
+    tx_gap_max = 2;
+    ready_mode = 1;
+    ready_percent = 90;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+
+    // Store then load back to back on both memories.
+    run_case("tests/cases/collide_order.hex");
+
+    // Port B writes both words of an unaligned window that port A loads every other cycle.
+    read_case("tests/cases/collide_load.hex");
+    model.defer_run = 1;
+    send_section(0);
+    base = start_count;
+    start();
+    wait_start_accepted(base, 150);
+    scratch_packet(MEM_X, 100, 2, old_words, new_words);
+    wait_sent();
+    model.mark_unknown(MEM_Y, 0, 400);
+    model.finish_run();
+    model.defer_run = 0;
+    for (int i = 0; i < 2; i++) model.poke_word(MEM_X, 100 + i, new_words[i]);
+    rx_log.delete();
+    wait_results();
+    switched = -1;
+    if (rx_log.size() != 401) fail($sformatf("collide load: %0d words read, expected 401", rx_log.size()));
+    for (int i = 0; i < 400 && i < rx_log.size(); i++) begin
+      bit [31:0] low = rx_log[i][31:0];
+      bit [31:0] high = rx_log[i][63:32];
+      bit low_new = (low == new_words[0][63:32]);
+      bit high_new = (high == new_words[1][31:0]);
+      if (!low_new && low != old_words[0][63:32]) fail($sformatf("load %0d: first word %h neither old nor new", i, low));
+      if (!high_new && high != old_words[1][31:0]) fail($sformatf("load %0d: second word %h neither old nor new", i, high));
+      if (high_new && !low_new) fail($sformatf("load %0d: second word new before the first", i));
+      if (i > 0) begin
+        if (rx_log[i - 1][31:0] == new_words[0][63:32] && !low_new) fail($sformatf("load %0d: first word old again", i));
+        if (rx_log[i - 1][63:32] == new_words[1][31:0] && !high_new) fail($sformatf("load %0d: second word old again", i));
+      end
+      if (low_new && high_new && switched < 0) switched = i;
+    end
+    $display("collide load: new window from load %0d of 400", switched);
+    if (switched < 0) fail("collide load: the input write never reached the loop");
+    for (int i = 0; i < 400 && i < rx_log.size(); i++) model.poke_word(MEM_Y, i, rx_log[i]);
+    dump(MEM_X, 96, 8);
+
+    // Port A stores and loads one word every cycle, so port B waits until the loop ends.
+    read_case("tests/cases/collide_store.hex");
+    model.defer_run = 1;
+    send_section(0);
+    base = start_count;
+    start();
+    wait_start_accepted(base, 150);
+    scratch_packet(MEM_Y, 300, 1, old_words, new_words);
+    wait_sent();
+    model.finish_run();
+    model.defer_run = 0;
+    model.poke_word(MEM_Y, 300, new_words[0]);
+    wait_results();
+    dump(MEM_Y, 296, 8);
+
+    // The result engine reads while an input packet writes the same words.
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(MEM_Y, 0, 1024);
+    ready_mode = 3;
+    start();
+    wait_sent();
+    saved = model.expected;
+    model.expected.delete();
+    foreach (saved[i]) begin
+      if (!saved[i].status && i >= 500 && i < 520) saved[i].mask = 0;
+      model.expected.push_back(saved[i]);
+    end
+    cycles(40);
+    scratch_packet(MEM_Y, 500, 20, old_words, new_words);
+    for (int i = 0; i < 20; i++) model.poke_word(MEM_Y, 500 + i, new_words[i]);
+    ready_mode = 1;
+    ready_percent = 5;
+    rx_log.delete();
+    wait_results();
+    for (int i = 0; i < 20 && 500 + i < rx_log.size(); i++) begin
+      if (rx_log[500 + i] != old_words[i] && rx_log[500 + i] != new_words[i])
+        fail($sformatf("result word %0d read during an input write is %h, neither old nor new", 500 + i,
+                       rx_log[500 + i]));
+    end
+    ready_percent = 90;
+    dump(MEM_Y, 490, 40);
+
+    // A program packet while the core runs is dropped, and the packets after it go ahead.
+    // A start while the core runs sets ERR_START.
+    read_case("tests/cases/long.hex");
+    model.defer_run = 1;
+    send_section(0);
+    start();
+    wait_sent();
+    payload.delete();
+    for (int i = 0; i < 8; i++) payload.push_back(HALT_HALFLINE);
+    send_packet(1, 256, payload);
+    payload.delete();
+    for (int i = 0; i < 4; i++) payload.push_back({$urandom, $urandom});
+    send_packet(3, 1000, payload);
+    start();
+    wait_sent();
+    if (done === 1'b1) fail("the core halted before the packets sent during its run were taken");
+    model.finish_run();
+    model.defer_run = 0;
+    wait_results();
+    clear_flags();
+    dump(MEM_Y, 996, 8);
+
+    // Halt requests, and a start and halt in one write.
+    read_case("tests/cases/spin.hex");
+    model.defer_run = 1;
+    send_section(0);
+    start();
+    wait_sent();
+    cycles(300);
+    write_reg(0, 2);
+    wait_results();
+    write_reg(0, 2);
+    cycles(100);
+    start();
+    wait_sent();
+    cycles(300);
+    write_reg(0, 3);
+    wait_sent();
+    cycles(300);
+    write_reg(0, 2);
+    wait_results();
+    model.defer_run = 0;
+    dump(MEM_Y, 896, 64);
+
+    // A start sent while the result burst waits on ready. The second program is loaded
+    // first and overwrites the words of the first burst, so it must wait for that burst.
+    read_case("tests/cases/collide_burst.hex");
+    send_section(1);
+    send_section(0);
+    wait_sent();
+    ready_mode = 3;
+    start();
+    wait_sent();
+    wait_done();
+    write_reg(1, 512);
+    start();
+    wait_sent();
+    cycles(200);
+    if (done !== 1'b1) fail("done low while the first burst is held and the second start waits");
+    ready_mode = 2;
+    ready_percent = 60;
+    wait_results();
+
+    // A program packet while halted, with the burst still held, is written whole.
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(MEM_X, 0, 64);
+    ready_mode = 3;
+    start();
+    wait_sent();
+    wait_done();
+    payload.delete();
+    payload.push_back(64'hA001_A001_A001_A001);
+    send_packet(1, 900, payload);
+    wait_sent();
+    cycles(100);
+    ready_mode = 1;
+    ready_percent = 90;
+    wait_results();
+    write_reg(1, 3600);
+    set_out(MEM_X, 0, 0);
+    start();
+    wait_results();
+  endtask
+
+  // DIRECTED PROGRAM SETS
+  task automatic test_cases(string name);
+    power_up($urandom_range(1));
+    tx_gap_percent = 20;
+    tx_gap_max = 3;
+    ready_mode = 2;
+    ready_percent = 70;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+    run_case($sformatf("tests/cases/%s.hex", name));
+  endtask
+
+  // ERROR FLAGS
+  task automatic test_errors();
+    bit [63:0] payload [$];
+    test_cases("errors");
+
+    // Unknown packet types; the payload must not be taken as headers.
+    payload.delete();
+    payload.push_back(header(2, 1, 5));
+    payload.push_back(64'hDEAD_BEEF_0000_0001);
+    send_packet(0, 0, payload);
+    send_packet(7, 3, payload);
+    dump(MEM_X, 0, 8);
+    clear_flags();
+    dump(MEM_X, 0, 1);
+
+    // A register index outside the table.
+    write_reg(4, 1);
+    write_reg(255, 1);
+    dump(MEM_X, 0, 1);
+    clear_flags();
+    dump(MEM_X, 0, 1);
+
+    // A program packet and a start while running.
+    read_case("tests/cases/long.hex");
+    model.defer_run = 1;
+    send_section(0);
+    start();
+    wait_sent();
+    payload.delete();
+    payload.push_back(HALT_HALFLINE);
+    send_packet(1, 900, payload);
+    wait_sent();
+    model.finish_run();
+    model.defer_run = 0;
+    wait_results();
+    clear_flags();
+    model.defer_run = 1;
+    send_section(0);
+    start();
+    wait_sent();
+    start();
+    wait_sent();
+    model.finish_run();
+    model.defer_run = 0;
+    wait_results();
+    clear_flags();
+    dump(MEM_X, 0, 1);
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    model.num_regs = NUM_DATA_REGS;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($urandom(seed));
+    $display("soapberry_tb: test %s, seed %0d, clk %0.3f ns, fe_clk %0.3f ns", test_name, seed, clk_period, FE_PERIOD);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "streams": test_streams();
+      "reset_core": test_reset_core();
+      "reset_fe": test_reset_fe();
+      "reset_min": test_reset_min();
+      "collide": test_collide();
+      "loops": test_cases("loops");
+      "hazards": test_cases("hazards");
+      "modulo": test_cases("modulo");
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_results();
+    check_model();
+    cycles(20);
+    if (model.expected.size() != 0) fail($sformatf("%0d result words never came", model.expected.size()));
+    $display("soapberry_tb: %0d words in, %0d words out, %0d bursts, %0d clk cycles", tx_words, rx_words,
+             rx_status, clk_count);
+    if (failures == 0) $display("BENCH PASS");
+    else $fatal(1, "BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  end
+
+endmodule
