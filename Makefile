@@ -37,10 +37,17 @@ SYNTH_INPUTS = $(COMMON_INPUTS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl cons
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth $(NETLIST) flow/floorplan.mk flow/floorplan.tcl \
   flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/pins.tcl \
-  flow/write_def.tcl
+  flow/place_repair.tcl flow/write_def.tcl
+CTS_INPUTS = $(COMMON_INPUTS) $(STAMPS)/place flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl \
+  constraints/soapberry.sdc
+ROUTE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/cts flow/route.mk flow/route_layers.tcl
+FINAL_INPUTS = $(COMMON_INPUTS) $(STAMPS)/route
+FINAL_DEF := $(FLOW_BUILD)/$(TOP)_final.def
+FINAL_GDS := $(FLOW_BUILD)/$(TOP)_final.gds
 
-.PHONY: synth floorplan place check place-timing image outline clean
-.PHONY: run-synth run-floorplan run-place
+.PHONY: synth floorplan place cts route final
+.PHONY: check place-timing cts-timing final-timing clock-report hold-share image image-place outline clean
+.PHONY: run-synth run-floorplan run-place run-cts run-route run-final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST))
@@ -50,6 +57,15 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PLACED_DEF))
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_GDS))
 
 run-synth:
 	mkdir -p $(SYNTH_BUILD)
@@ -66,6 +82,17 @@ run-place:
 	$(LAYOUT_MAKE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc do-place
 	cp $(RESULTS)/3_place.def $(PLACED_DEF)
 
+run-cts:
+	$(LAYOUT_MAKE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc do-cts
+
+run-route:
+	$(LAYOUT_MAKE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc do-route
+
+run-final:
+	$(LAYOUT_MAKE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc do-finish do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+
 # CHECKS AND PICTURES
 FLOW_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES CORE_MARGIN_UM KEEPOUT_SIZE_UM
 
@@ -77,17 +104,52 @@ check: place $(FLOW_BUILD)/flow_settings.txt
 	CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=$(FLOW_BUILD)/flow_settings.txt \
 	  $(LAYOUT_TCL) scripts/floorplan_check.tcl
 
-# Slow-corner setup of the placed design in each sign-off mode.
-place-timing: place
-	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/func.sdc \
-	  $(LAYOUT_TCL) scripts/place_timing.tcl > $(FLOW_BUILD)/place_timing_func.txt
-	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/shift.sdc \
-	  $(LAYOUT_TCL) scripts/place_timing.tcl > $(FLOW_BUILD)/place_timing_shift.txt
-	grep -A3 "^mode" $(FLOW_BUILD)/place_timing_func.txt $(FLOW_BUILD)/place_timing_shift.txt
+# Timing of a stage in each sign-off mode: setup at the slow corner, hold at the fast one.
+STAGE_TIMING = TIMING_DB=$(1) TIMING_SDC=constraints/$(2).sdc TIMING_CORNER=$(3) TIMING_CLOCKS=$(4) \
+  TIMING_PARASITICS=$(5) $(LAYOUT_TCL) scripts/stage_timing.tcl > $(FLOW_BUILD)/$(6)_timing_$(2)_$(3).txt \
+  && grep -A7 "^mode" $(FLOW_BUILD)/$(6)_timing_$(2)_$(3).txt
 
-image: place
+place-timing: place
+	$(call STAGE_TIMING,$(RESULTS)/3_place.odb,func,slow,ideal,placement,place)
+	$(call STAGE_TIMING,$(RESULTS)/3_place.odb,shift,slow,ideal,placement,place)
+
+cts-timing: cts
+	$(call STAGE_TIMING,$(RESULTS)/4_cts.odb,func,slow,propagated,placement,cts)
+	$(call STAGE_TIMING,$(RESULTS)/4_cts.odb,func,fast,propagated,placement,cts)
+	$(call STAGE_TIMING,$(RESULTS)/4_cts.odb,shift,fast,propagated,placement,cts)
+
+final-timing: final
+	$(call STAGE_TIMING,$(RESULTS)/6_final.odb,func,slow,propagated,extracted,final)
+	$(call STAGE_TIMING,$(RESULTS)/6_final.odb,func,fast,propagated,extracted,final)
+	$(call STAGE_TIMING,$(RESULTS)/6_final.odb,shift,slow,propagated,extracted,final)
+	$(call STAGE_TIMING,$(RESULTS)/6_final.odb,shift,fast,propagated,extracted,final)
+
+# Register tree, SRAM clock advance and port registers at both corners.
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_PARASITICS ?= placement
+clock-report: cts
+	for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	    $(LAYOUT_TCL) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_$$corner.txt \
+	    || { tail -3 $(FLOW_BUILD)/clock_report_$$corner.txt; exit 1; }; \
+	done
+	sed -n '/^clock report/,$$p' $(FLOW_BUILD)/clock_report_slow.txt $(FLOW_BUILD)/clock_report_fast.txt \
+	  | grep -E "^clock report|^clk|^fe_clk|^advance|^largest"
+
+image: final
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(PROJECT)/$(FLOW_BUILD)/$(TOP)_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init scripts/layout_image.tcl
+
+image-place: place
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(PROJECT)/$(FLOW_BUILD)/$(TOP)_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init scripts/layout_image.tcl
+
+# Hold buffers against standard-cell area, for the 2% that the ECO may reach.
+HOLD_LAYOUT ?= $(RESULTS)/6_final.odb
+hold-share: final
+	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_LIMIT_PCT=2.0 $(LAYOUT_TCL) scripts/hold_share.tcl > $(FLOW_BUILD)/hold_share.txt \
+	  || { tail -3 $(FLOW_BUILD)/hold_share.txt; exit 1; }
+	grep "^hold" $(FLOW_BUILD)/hold_share.txt
 
 outline: synth $(FLOW_BUILD)/flow_settings.txt
 	OUTLINE_NETLIST=$(NETLIST) CHECK_SETTINGS=$(FLOW_BUILD)/flow_settings.txt \

@@ -103,11 +103,13 @@ foreach box $gap_boxes {
   odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
 }
 
-# BANK REGISTER REGIONS
+# BANK CAPTURE REGIONS
 # Read data has about 0.1 ns to spare from a macro output to its capture register, so each
-# register wired straight to a bank's macro pins is held near them: in the channel band
+# register loaded straight from a bank's DOUT pins is held near them: in the channel band
 # beside the macro it serves (the middle band if it serves both) and in the slice over
-# its pins. Registers that serve both banks stay free.
+# its pins. Registers that serve both banks stay free. The macro input registers stay free
+# too, so that the placer can put them between the datapath and the bank, because their
+# path to the macro has a whole cycle less the clock advance.
 set slice_width $::env(BANK_SLICE_UM)
 set places [dict create]
 set channels [dict create]
@@ -129,7 +131,7 @@ foreach memory {xmem ymem} {
           if {[$inst findITerm SCD] eq "NULL"} {
             continue
           }
-          if {($other_pin eq "D" && [$pin isOutputSignal]) || ($other_pin eq "Q" && [$pin isInputSignal])} {
+          if {$other_pin eq "D" && [$pin isOutputSignal]} {
             dict lappend places $inst [list ${memory}_${bank} $side $pin_x]
           }
         }
@@ -172,7 +174,7 @@ dict for {key members} $groups {
     $group addInst $inst
   }
 }
-utl::info FLW 902 "[dict size $groups] channel regions hold [tcl::mathop::+ {*}[lmap members [dict values $groups] {llength $members}]] bank registers"
+utl::info FLW 902 "[dict size $groups] channel regions hold [tcl::mathop::+ {*}[lmap members [dict values $groups] {llength $members}]] capture registers"
 
 # PLL KEEP-OUT
 # The chip's PLL and guard ring sit at the northeast corner: no cells, no wires and no

@@ -14,4 +14,4 @@ export SCAN_SYNC_FIRST_STAGES = *.sync_first*
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # DETAILED PLACEMENT
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_def.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

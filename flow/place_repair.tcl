@@ -1,0 +1,10 @@
+# Legalization and wire-length improvement move a few cells over 100 um after
+# repair_design, so slew, load and setup are repaired again on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/write_def.tcl

@@ -1,0 +1,88 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner $::env(TIMING_CORNER)
+set corner_files [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $corner_files $corner]} {
+  error "unknown corner $corner"
+}
+lassign [dict get $corner_files $corner] cell_lib macro_suffix
+
+# One corner a session, as sign-off times them.
+read_liberty $platform/lib/$cell_lib.lib
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $sram/${macro}_$macro_suffix.lib
+}
+read_db $::env(TIMING_DB)
+
+# Clocks stay ideal before the tree is built, as in the flow.
+set clocks $::env(TIMING_CLOCKS)
+if {$clocks eq "propagated"} {
+  set clock_tree_built 1
+} elseif {$clocks ne "ideal"} {
+  error "unknown clocks $clocks"
+}
+read_sdc $::env(TIMING_SDC)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+switch $::env(TIMING_PARASITICS) {
+  placement {estimate_parasitics -placement}
+  global_routing {estimate_parasitics -global_routing}
+  extracted {
+    # Timing sees the extraction only once it is read back as SPEF.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
+      error "nets without parasitics: $annotation"
+    }
+  }
+  default {error "unknown parasitics $::env(TIMING_PARASITICS)"}
+}
+
+puts "mode [file rootname [file tail $::env(TIMING_SDC)]], $corner corner, $::env(TIMING_PARASITICS) parasitics,\
+  $clocks clocks, [file tail $::env(TIMING_DB)]"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "setup violations [sta::endpoint_violation_count max]"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+puts "hold violations [sta::endpoint_violation_count min]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# WORST PATHS BY LOGIC AND WIRE
+# Cell delay runs from a pin to the output of its cell, wire delay from an output to the
+# next cell's input. The launch clock's arrival counts apart.
+foreach {check title} {max setup min hold} {
+  puts "\nworst $title paths (ns): slack, clock, logic, wire, startpoint, endpoint"
+  foreach path_end [lrange [find_timing_paths -path_delay $check -group_path_count 20 -sort_by_slack] 0 9] {
+    set points [$path_end points]
+    set launch [[lindex $points 0] arrival]
+    set logic 0.0
+    set wire 0.0
+    set previous ""
+    foreach point $points {
+      set pin [$point pin]
+      set arrival [$point arrival]
+      if {$previous ne ""} {
+        if {[sta::Pin_is_driver $pin]} {
+          set logic [expr {$logic + $arrival - $previous}]
+        } else {
+          set wire [expr {$wire + $arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    puts [format "path %7.3f %6.3f %6.3f %6.3f %s %s" [expr {[$path_end slack] * 1e9}] [expr {$launch * 1e9}] \
+      [expr {$logic * 1e9}] [expr {$wire * 1e9}] [get_full_name [[lindex $points 0] pin]] [get_full_name [$path_end pin]]]
+  }
+}
+
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout}
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout}
