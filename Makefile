@@ -157,3 +157,16 @@ outline: synth $(FLOW_BUILD)/flow_settings.txt
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD)
+
+# CONTINUOUS INTEGRATION
+# Lock, design and bench by sign-off; the full-size flow through detailed routing and the
+# final timing; the floorplan and scan check; sign-off's early run on the placed DEF; and
+# the flow's slack and router figures against signoff/pending.
+.PHONY: ci
+ci:
+	signoff lock
+	signoff run signoff/soapberry.toml --only lock,design,bench --out build/signoff/ci_bench
+	$(MAKE) --no-print-directory final final-timing check
+	signoff run signoff/soapberry.toml --early $(PLACED_DEF) --out build/signoff/ci_early
+	python3 scripts/pending_check.py
+	@echo "CI: 5 passed, 0 failed"
