@@ -132,8 +132,8 @@ package soap_model_pkg;
     bit [63:0] xmem [1024];
     bit [63:0] ymem [1024];
     bit        pknown [1024];
-    bit        xknown [1024];
-    bit        yknown [1024];
+    bit [3:0]  xknown [1024];    // one bit per halfword
+    bit [3:0]  yknown [1024];
 
     // PROGRAMMER STATE
     bit [39:0] regs [64];
@@ -234,19 +234,22 @@ package soap_model_pkg;
       endcase
     endfunction
 
-    function bit word_known(int memory, int w);
+    // Bits of a word that the model knows; the rest were never written by a packet or store.
+    function bit [63:0] known_mask(int memory, int w);
+      bit [3:0] halves;
       case (memory)
-        MEM_PROG: return pknown[w % 1024];
-        MEM_X: return xknown[w % 1024];
-        default: return yknown[w % 1024];
+        MEM_PROG: halves = pknown[w % 1024] ? 4'hF : 4'h0;
+        MEM_X: halves = xknown[w % 1024];
+        default: halves = yknown[w % 1024];
       endcase
+      return {{16{halves[3]}}, {16{halves[2]}}, {16{halves[1]}}, {16{halves[0]}}};
     endfunction
 
     function void poke_word(int memory, int w, bit [63:0] value);
       case (memory)
         MEM_PROG: begin pmem[w % 1024] = value; pknown[w % 1024] = 1; end
-        MEM_X: begin xmem[w % 1024] = value; xknown[w % 1024] = 1; end
-        default: begin ymem[w % 1024] = value; yknown[w % 1024] = 1; end
+        MEM_X: begin xmem[w % 1024] = value; xknown[w % 1024] = 4'hF; end
+        default: begin ymem[w % 1024] = value; yknown[w % 1024] = 4'hF; end
       endcase
     endfunction
 
@@ -345,7 +348,7 @@ package soap_model_pkg;
       for (int i = 0; i < out_count; i++) begin
         int w = (out_addr[9:0] + i) % 1024;
         e.value = out_addr[10] ? ymem[w] : xmem[w];
-        e.mask = word_known(out_addr[10] ? MEM_Y : MEM_X, w) ? '1 : '0;
+        e.mask = known_mask(out_addr[10] ? MEM_Y : MEM_X, w);
         e.status = 0;
         expected.push_back(e);
       end
@@ -595,18 +598,20 @@ package soap_model_pkg;
       return t[11:0];
     endfunction
 
-    function bit [63:0] data_word(int u, int w);
-      if (u == 0) begin
-        if (!xknown[w]) fault($sformatf("load of unwritten X word %0d", w));
-        return xmem[w];
-      end
-      if (!yknown[w]) fault($sformatf("load of unwritten Y word %0d", w));
-      return ymem[w];
+    function bit [15:0] data_half(int u, int w, int h);
+      if (!(u == 0 ? xknown[w][h] : yknown[w][h]))
+        fault($sformatf("load of unwritten %s halfword %0d", u == 0 ? "X" : "Y", 4 * w + h));
+      return u == 0 ? xmem[w][16 * h +: 16] : ymem[w][16 * h +: 16];
     endfunction
 
     function void write_half(int u, int w, int h, bit [15:0] value);
-      if (u == 0) xmem[w][16 * h +: 16] = value;
-      else ymem[w][16 * h +: 16] = value;
+      if (u == 0) begin
+        xmem[w][16 * h +: 16] = value;
+        xknown[w][h] = 1;
+      end else begin
+        ymem[w][16 * h +: 16] = value;
+        yknown[w][h] = 1;
+      end
     endfunction
 
     function bit [63:0] load_window(int u, int n);
@@ -614,12 +619,10 @@ package soap_model_pkg;
       int w = a[11:2];
       int offset = a[1:0];
       int w2 = next_word(u, n, w);
-      bit [63:0] first = data_word(u, w);
-      bit [63:0] second = (offset == 0) ? 64'h0 : data_word(u, w2);
       bit [63:0] window;
       for (int i = 0; i < 4; i++) begin
-        if (offset + i < 4) window[16 * i +: 16] = first[16 * (offset + i) +: 16];
-        else window[16 * i +: 16] = second[16 * (offset + i - 4) +: 16];
+        if (offset + i < 4) window[16 * i +: 16] = data_half(u, w, offset + i);
+        else window[16 * i +: 16] = data_half(u, w2, offset + i - 4);
       end
       return window;
     endfunction

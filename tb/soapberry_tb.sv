@@ -61,8 +61,11 @@ module soapberry_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // The seed also sets the phase of fe_clk against clk.
   initial begin
-    #(FE_PERIOD / 3.0);
+    int phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(FE_PERIOD * ((phase_seed * 37 + 33) % 100) / 100.0);
     forever #(FE_PERIOD / 2.0) fe_clk = ~fe_clk;
   end
 
@@ -138,7 +141,6 @@ module soapberry_tb;
   tx_t     tx_queue [$];
   int      tx_gap_percent = 0;
   int      tx_gap_max = 0;
-  bit      tx_hold = 0;
   bit      tx_drop = 0;
   longint  tx_words = 0;
   bit      ready_before = 0;     // sample_ready at the last negedge
@@ -189,7 +191,7 @@ module soapberry_tb;
         if (gap > 0) begin
           gap--;
           sample_valid = 0;
-        end else if (tx_queue.size() > 0 && !tx_hold) begin
+        end else if (tx_queue.size() > 0) begin
           sample_valid = 1;
           sample_data = tx_queue[0].word;
         end else begin
@@ -208,6 +210,7 @@ module soapberry_tb;
   bit [63:0] rx_log [$];
   longint    rx_words = 0;
   longint    rx_status = 0;
+  int        burst_word = 0;        // position in the current burst
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -237,11 +240,15 @@ module soapberry_tb;
       return;
     end
     e = model.expected.pop_front();
-    if (((word ^ e.value) & e.mask) != 0)
-      fail($sformatf("result word %0d: %h, expected %h (mask %h)%s", rx_log.size() - 1, word, e.value, e.mask,
-                     e.status ? " in the status word" : ""));
+    if (((word ^ e.value) & e.mask) != 0) begin
+      string place = $sformatf("burst %0d word %0d", rx_status, burst_word);
+      if (e.status) place = {place, " (status)"};
+      fail($sformatf("%s: %h, expected %h (mask %h)", place, word, e.value, e.mask));
+    end
+    burst_word++;
     if (e.status) begin
       rx_status++;
+      burst_word = 0;
       if (!done_now) fail("status word sent while done is low");
     end
   endfunction
@@ -281,7 +288,7 @@ module soapberry_tb;
   end
 
   // WATCHDOG
-  real watchdog_us = 3000.0;
+  real watchdog_us = 2000.0;
 
   initial begin
     #1;
@@ -381,7 +388,7 @@ module soapberry_tb;
     if (waited >= limit) fail($sformatf("%0d input words not taken after %0d cycles", tx_queue.size(), limit));
   endtask
 
-  task automatic wait_results(int limit = 400000);
+  task automatic wait_results(int limit = 100000);
     int waited = 0;
     while ((tx_queue.size() > 0 || model.expected.size() > 0) && waited < limit) begin
       @(posedge clk);
@@ -934,9 +941,10 @@ module soapberry_tb;
     wait_start_accepted(base, 150);
     scratch_packet(MEM_X, 100, 2, old_words, new_words);
     wait_sent();
-    model.mark_unknown(MEM_Y, 0, 400);
     model.finish_run();
     model.defer_run = 0;
+    // Each logged window is old or new depending on when port B wrote; checked below.
+    for (int i = 0; i < 400; i++) model.expected[i].mask = 0;
     for (int i = 0; i < 2; i++) model.poke_word(MEM_X, 100 + i, new_words[i]);
     rx_log.delete();
     wait_results();
@@ -1005,11 +1013,13 @@ module soapberry_tb;
 
     // A program packet while the core runs is dropped, and the packets after it go ahead.
     // A start while the core runs sets ERR_START.
+    // The program packet follows the start word with no gap, so it meets the run's first cycles.
     read_case("tests/cases/long.hex");
     model.defer_run = 1;
     send_section(0);
-    start();
     wait_sent();
+    tx_gap_percent = 0;
+    start();
     payload.delete();
     for (int i = 0; i < 8; i++) payload.push_back(HALT_HALFLINE);
     send_packet(1, 256, payload);
@@ -1022,6 +1032,7 @@ module soapberry_tb;
     model.finish_run();
     model.defer_run = 0;
     wait_results();
+    tx_gap_percent = 10;
     clear_flags();
     dump(MEM_Y, 996, 8);
 
@@ -1102,6 +1113,7 @@ module soapberry_tb;
   // ERROR FLAGS
   task automatic test_errors();
     bit [63:0] payload [$];
+    int base;
     test_cases("errors");
 
     // Unknown packet types; the payload must not be taken as headers.
@@ -1121,12 +1133,14 @@ module soapberry_tb;
     clear_flags();
     dump(MEM_X, 0, 1);
 
-    // A program packet and a start while running.
+    // A program packet and a start while running, well after the start.
     read_case("tests/cases/long.hex");
     model.defer_run = 1;
     send_section(0);
-    start();
     wait_sent();
+    base = start_count;
+    start();
+    wait_start_accepted(base, 30);
     payload.delete();
     payload.push_back(HALT_HALFLINE);
     send_packet(1, 900, payload);

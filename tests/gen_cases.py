@@ -445,7 +445,7 @@ class RandomProgram:
         rng = self.rng
         level = rng.randint(0, 1)
         start, end = self.label("body"), self.label("end")
-        self.emit([f"lcount {level}, {rng.randint(0, 4)}"] + self.bundle()[:2])
+        self.emit([f"lcount {level}, {rng.randint(0, 4)}"] + [w for w in self.bundle() if w != "nop"][:2])
         self.emit([f"loop {level}, {start}, {end}"])
         self.filler()
         body = rng.randint(1, 5)
@@ -525,7 +525,7 @@ class RandomProgram:
         return "\n".join(head + self.lines) + "\n"
 
 
-def random_case(seed, count=3):
+def random_case(seed, count=6):
     rng = random.Random(1000 + seed)
     sections = [RandomProgram(rng).source(f"random program {number}, seed {seed}") for number in range(count)]
     write(f"random{seed}.s", HEADER + "\n.section\n".join(sections))

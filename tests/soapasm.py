@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Assembler for Soapberry-DSP programs.
-
-Writes a packet file for the testbench: program, X and Y data and the
-START_ADDR, OUT_ADDR and OUT_COUNT writes, as 64-bit hex words that are sent
-on the sample stream as they stand, ended by a zero header word.
-"""
+"""Assembler for Soapberry-DSP programs, writing packet files for the testbench."""
 
 import argparse
 import re
@@ -410,6 +405,7 @@ def encode(program):
 
 
 def packets(program, parcels):
+    """Program, X and Y data and register writes as stream words, ended by a zero header word."""
     words = []
     halflines = {}
     for address, part in parcels.items():

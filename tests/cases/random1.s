@@ -642,3 +642,560 @@ end17: yld p5, a2 | xld p6, a1+m
   xst r13, a0+m
   xst r14, a0+m
   xst r15, a0+m | halt
+
+.section
+; random program 3, seed 1
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 205 | set ya0, 2285
+  set xm0, -40 | set ym0, 9
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 492 | set ya1, 1315
+  set xm1, -51 | set ym1, 6
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 226 | set yb2, 163
+  set xl2, 5 | set yl2, 7
+  set xa2, 1835 | set ya2, 1341
+  set xm2, -38 | set ym2, -8
+  set xb3, 45 | set yb3, 282
+  set xl3, 4 | set yl3, 3
+  set xa3, 381 | set ya3, 2267
+  set xm3, 19 | set ym3, 1
+  yld p5, a1+r | mpy.rs l2 r14, r13.l, r14.l | mpy l3 r9, r11.h, r6.l | msu l0 r13, r12.l, r10.h
+  yst.h r0, a1 | shift.r l3 r3, r15, -16
+  sub.s l2 r15, r15, r14 | mov l1 r1, r0 | add l3 r11, r11, r7
+  yst r3, a2+m | mpy l3 r5, r5.l, r4.l | add l0 r8, r0, r8 | add.r l2 r14, r9, r1
+  yld p4, a2+m | mac l0 r10, r12.h, r15.l | msu.rs l3 r6, r4.l, r0.l | mov.r l2 r0, r3
+  msu.r l3 r13, r10.h, r12.l | xst r3, a2+ | shift l0 r12, r5, -8
+  yld p2, a0 | shift.r l1 r2, r11, -9 | mov l3 r15, r5
+  xld p6, a2+ | mpy.r l0 r14, r9.l, r2.h
+  xst r15, a2 | mac l2 r12, r9.h, r13.h | mac.s l0 r11, r3.l, r4.l | yst.h r10, a3+ | mac.rs l3 r0, r8.l, r11.h
+  qmac.r g2, p5, r3.l | yld p2, a1+m | xst.h r1, a0
+  yld p7, a2+m | qmsu.s g0, p1, r4.h
+  yld p5, a0+r | mpy l1 r1, r13.h, r5.h | xld p3, a0+r | mac l0 r8, r2.l, r8.h | set xa2, 1808
+  msu l3 r0, r14.l, r12.h | yld p3, a2+ | xld p6, a2+m | shift.r l0 r9, r8, -2 | shift.rs l1 r15, r3, -14
+  nop | xst.h r8, a0+r | yld p6, a3+
+  qmac.r g1, p7, r1.h
+  yst.h r7, a3+m | set xa1, 3849 | set ya2, 1351 | xld p0, a0+
+  sub.r l1 r0, r12, r9 | yst r2, a0+r | xst r7, a1+m
+  mov l0 r6, r13 | shift.rs l3 r3, r12, 15 | add.rs l2 r10, r6, r1 | mpy l1 r7, r13.l, r12.h
+  set xa0, 1625 | yld p3, a3 | add.r l3 r10, r15, r0
+  xst r1, a1+r | mpy.r l2 r1, r12.h, r3.l | shift l0 r12, r2, -7 | yst.h r9, a1+m
+  mpy l1 r14, r14.h, r4.h | sub.rs l0 r1, r5, r4 | add l3 r13, r5, r3
+  shift l3 r7, r15, 8 | shift l0 r15, r11, -15 | mac.r l2 r9, r10.h, r6.l | shift l1 r13, r4, 12
+  yst.h r13, a2+m | qmpy g2, p5, r0.h
+  xld p5, a2+m | yst.h r4, a3+
+  mac l2 r5, r12.h, r0.l | nop | xld p7, a0 | yld p3, a0
+  lcount 0, 3
+  lcount 1, 3
+  loop 0, outer1, outer_end4
+  loop 1, inner2, outer_end4
+  mov l3 r7, r9 | msu.r l1 r11, r13.h, r3.l
+  shift.s l3 r14, r1, -19 | shift.s l0 r10, r1, 8
+  yst.h r9, a0 | mov.rs l2 r11, r10 | mpy l3 r0, r6.l, r9.h | add.s l1 r12, r6, r12
+  shift.s l1 r9, r12, -9 | xst r13, a2+
+  sub l3 r2, r7, r12 | mov.s l1 r1, r6 | mov.s l0 r14, r12 | xst r0, a0
+  mov.s l0 r10, r4 | xst r7, a0
+  mpy l0 r11, r5.h, r12.h | xst r0, a1+ | shift l2 r9, r15, -8 | set ya2, 1327
+  msu.rs l0 r8, r4.h, r12.l | set xa0, 2959 | yst r2, a1+m | mac.s l2 r4, r15.h, r0.h
+  add l2 r0, r13, r7 | set xa1, 1901 | yst.h r9, a0 | shift l1 r5, r13, 9
+  nop
+  nop
+  nop
+  qmac.rs g3, p7, r9.l | yld p1, a0
+  yld p7, a1+m
+.line
+outer1: msu l0 r4, r9.h, r15.l | xst.h r9, a2 | yst.h r0, a2+ | mac.rs l1 r10, r1.h, r1.l | sub l3 r15, r5, r4
+  msu l2 r6, r15.h, r9.h | set xm3, -21
+  add l2 r4, r2, r0 | mov.r l1 r13, r13 | yld p7, a2 | xst r5, a0+r
+.line
+inner2: yst r11, a2+m | mac l2 r7, r0.l, r7.h
+  nop
+  xst r10, a2+ | yld p2, a2+
+outer_end4:
+  mac l3 r3, r2.h, r1.l | mac l2 r12, r8.h, r8.h | yld p0, a3+m | xld p2, a1+ | add l0 r8, r15, r1
+  lcount 1, 3 | mpy l0 r15, r12.h, r10.l | mpy l2 r1, r9.h, r3.l
+  loop 1, body5, end6
+  xld p0, a1+ | qmac g1, p7, r8.l
+  xld p2, a3+m | msu.s l1 r7, r8.h, r7.h | sub l3 r3, r2, r11 | yst.h r7, a1+
+  add.r l3 r15, r13, r14 | xld p4, a1+m
+  qmac.r g3, p6, r13.h | yst r15, a3
+  sub.s l1 r8, r13, r3 | shift l2 r9, r14, -17 | mov l3 r0, r13 | yst.h r1, a1+ | xld p3, a2+m
+  yst r0, a2+m
+  yst.h r13, a0+
+  shift l2 r4, r7, -6 | shift.rs l0 r5, r6, -14 | yld p1, a0+ | msu l3 r6, r8.h, r8.l | nop
+  xst r5, a3
+  yld p3, a0+m | msu l1 r5, r15.l, r14.h
+  yld p7, a3+m | sub.rs l0 r0, r3, r1 | msu l2 r3, r15.h, r1.h
+  mov.r l1 r8, r12 | xld p6, a3 | mpy l0 r15, r7.l, r11.l | yst.h r14, a2+ | mac.r l3 r7, r15.h, r13.h
+  qmac.s g1, p4, r6.h | xst.h r4, a3+
+  yld p3, a0
+  xld p6, a1 | set ym2, -55
+.line
+body5: add.r l2 r1, r8, r8 | nop | yst.h r6, a0+
+  xst r3, a3+ | yld p7, a0
+  yld p5, a2+ | shift.s l3 r0, r3, 7 | add.s l0 r1, r11, r5 | xld p3, a0+
+  mpy l1 r12, r11.l, r0.l | mpy.rs l2 r8, r10.l, r15.l
+end6: xld p6, a0+ | mov.s l1 r7, r15
+  set xm2, 16 | qmsu.rs g2, p5, r7.l | brz r3, skip7
+  add l1 r2, r14, r6 | mac.s l2 r13, r5.h, r6.h | xld p3, a1+ | yst.h r9, a2+ | mac l0 r10, r0.l, r15.l
+  mac.s l1 r3, r8.l, r11.l | sub l2 r14, r1, r1 | yst r12, a0
+skip7: msu l1 r4, r2.l, r1.l | yst.h r13, a1 | set ym2, -3 | sub l3 r2, r1, r1
+  xld p7, a1+r
+  xld p1, a2+m | yst r11, a1+r
+  mov l0 r8, r11 | xld p7, a2+m | add l3 r6, r3, r3 | shift l2 r3, r12, 0
+  yld p1, a3
+  mac.s l2 r2, r9.h, r10.h | add l3 r6, r3, r11 | shift.r l1 r3, r5, 16
+  mov.s l2 r0, r3 | mpy l1 r6, r12.h, r8.h | shift.r l3 r10, r1, 3 | yld p7, a3+m
+  yld p2, a2+m | qmsu.s g2, p6, r0.h | set xa0, 2552
+  set xm0, 55 | mpy l0 r14, r3.h, r13.h | xst r11, a1+m | mac.rs l3 r10, r7.h, r7.h
+  yst.h r4, a1+r | mpy l0 r12, r9.h, r14.l | xst.h r12, a0 | mac l3 r5, r14.l, r0.l | add.rs l1 r3, r10, r14
+  shift l2 r9, r7, -7
+  yld p6, a3+ | xld p4, a0
+  qmpy.r g0, p1, r7.l | yst r1, a3 | xld p5, a1+
+  mac.s l1 r1, r0.h, r0.l | nop | set ya0, 3059 | add.r l3 r8, r11, r12
+  yst r7, a3+m | sub l0 r1, r13, r5 | shift l3 r12, r7, -12
+  qmac.rs g1, p7, r11.h | xld p7, a1+ | yst r7, a1+
+  yld p7, a1+ | mpy l0 r9, r0.l, r0.h
+  xst.h r2, a0 | qmac g1, p5, r8.h | set ya0, 536 | yst r2, a3+m
+  xld p0, a1+ | yld p1, a3 | msu.rs l2 r9, r5.h, r10.l | sub l3 r15, r14, r3 | set ym0, 43
+  add.r l1 r7, r3, r11 | xld p2, a0+m
+  mov.r l1 r1, r11 | sub l2 r3, r5, r1 | xld p7, a1+r | sub l3 r12, r5, r1
+  lcount 0, 1
+  lcount 1, 2
+  loop 0, outer8, outer_end11
+  loop 1, inner9, inner_end10
+  qmac.rs g0, p4, r15.l
+  yst.h r7, a3+ | qmsu g1, p2, r8.h | set ya3, 2274
+  qmac g1, p0, r8.h
+  mpy.s l0 r7, r5.h, r5.h
+  shift l2 r11, r4, -15 | sub l1 r12, r15, r14 | xld p0, a3 | sub.rs l3 r9, r6, r14
+  nop | mac l3 r4, r13.l, r11.l | sub.r l1 r7, r15, r4 | yld p1, a1+ | msu.r l2 r8, r2.h, r5.l
+  msu l3 r5, r1.l, r4.h | add l1 r11, r2, r10 | xst.h r12, a1 | mac.rs l2 r1, r15.l, r6.l | yld p3, a1+m
+  mac l0 r0, r1.l, r7.h | yld p1, a3+m | add.r l2 r15, r0, r12
+  shift l0 r14, r15, 1 | msu l1 r0, r7.h, r3.h | set ya1, 342 | mov.s l3 r11, r5
+  set ya1, 2379 | qmac g3, p5, r9.h
+  xst.h r7, a2+m | set xm1, 44
+  mov.s l2 r14, r8 | sub l1 r9, r13, r10 | msu l0 r6, r1.h, r4.l | sub.s l3 r11, r0, r10
+.line
+outer8: set ya3, 2276 | add l3 r13, r15, r6
+.line
+inner9: shift l2 r5, r11, 13 | shift.s l3 r6, r4, 12 | add l1 r11, r15, r7 | msu.s l0 r14, r10.l, r3.h
+inner_end10:
+  yst r1, a0+r | qmpy.s g2, p6, r9.h | set xm1, 43 | xst r10, a2+
+outer_end11:
+  add l0 r7, r4, r0
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt
+
+.section
+; random program 4, seed 1
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 486 | set ya0, 3680
+  set xm0, -15 | set ym0, 40
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 2775 | set ya1, 1995
+  set xm1, -32 | set ym1, 40
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 171 | set yb2, 432
+  set xl2, 4 | set yl2, 1
+  set xa2, 1393 | set ya2, 3463
+  set xm2, -25 | set ym2, 6
+  set xb3, 363 | set yb3, 310
+  set xl3, 4 | set yl3, 5
+  set xa3, 2926 | set ya3, 2518
+  set xm3, -1 | set ym3, 38
+  yld p0, a0+m | set ym2, -3 | qmac.r g3, p3, r7.h | br skip1
+  yst.h r5, a2+m | add.s l3 r6, r6, r10 | mpy l1 r3, r7.h, r11.h | xld p5, a3 | add.r l0 r15, r13, r13
+skip1: add.rs l3 r4, r2, r9 | xst r9, a2+m | mac.r l2 r15, r9.h, r9.h | add.s l0 r6, r11, r10 | yld p5, a0+r
+  yld p3, a2+m | xld p0, a1 | mac.s l3 r10, r8.l, r5.l | mov l0 r12, r11 | brz r5, skip2
+  set ym1, -49 | add.s l3 r12, r2, r3 | mpy l0 r4, r7.l, r1.h | msu.r l1 r13, r11.l, r15.l
+skip2: yld p5, a2+m | mpy.r l1 r4, r12.l, r8.l | mac.rs l2 r2, r8.l, r7.l | mac l0 r8, r13.h, r0.l
+  yst.h r11, a1+r | xld p1, a1+m
+  mac.r l3 r0, r3.h, r15.h | mac l0 r7, r6.l, r2.h | xst r15, a2+ | msu l1 r3, r13.h, r3.l
+  yst r5, a2 | xst r14, a2 | mpy l0 r8, r11.h, r7.l | add.rs l3 r14, r4, r6 | mov.rs l1 r0, r9
+  sub.rs l1 r12, r6, r2 | shift.r l3 r8, r5, 9 | yst r14, a3 | sub.r l0 r13, r15, r2 | xst r11, a3
+  xst.h r9, a1+m | shift l2 r2, r9, 4 | add l3 r12, r10, r13 | add l1 r1, r7, r2
+  set xa1, 3579 | xld p4, a1 | yld p3, a1+m | mac.r l0 r0, r13.l, r3.l | shift l1 r2, r6, -15
+  sub.s l3 r12, r13, r2 | set xa1, 1177 | sub l2 r2, r3, r14 | mac l0 r3, r12.l, r9.h
+  yst.h r3, a2+ | shift l0 r11, r13, 10 | set xa3, 2925 | brnz r12, skip3
+  mov.rs l1 r3, r13
+  msu l1 r1, r9.l, r3.h | shift.r l3 r2, r9, 13 | xld p2, a0+m | set xm2, 18
+  nop
+  yst.h r0, a0+
+skip3: add l1 r12, r4, r0 | mpy l0 r10, r7.l, r10.h | sub l3 r1, r5, r9
+  yst.h r8, a2 | mac.rs l1 r13, r8.h, r6.h | brnz r4, skip4
+  shift.s l1 r13, r11, 17 | mac.rs l0 r2, r0.l, r9.h | mov.r l3 r11, r11
+  mov.s l2 r8, r11 | xst r12, a1+r | yld p6, a2+ | mpy l3 r7, r10.l, r10.h
+  nop
+skip4: shift.r l1 r6, r8, 7 | sub.r l0 r3, r6, r3 | sub.rs l2 r15, r10, r6 | xst r2, a1
+  lcount 0, 3
+  lcount 1, 2
+  loop 0, outer5, outer_end8
+  loop 1, inner6, inner_end7
+  shift l1 r5, r10, -15 | shift l2 r10, r14, -8
+  mac.rs l2 r3, r2.l, r2.l | xst.h r8, a3+m | mov.r l0 r2, r14 | mpy.s l1 r9, r7.h, r13.l
+  add.r l0 r14, r15, r1 | yld p3, a1+r | xld p5, a0+m
+  xld p0, a3+m | sub.rs l3 r14, r11, r0
+  yld p1, a3+ | xst r1, a0+m | mac.s l3 r0, r9.h, r3.l | msu l1 r6, r12.h, r14.h
+  xld p2, a3 | mpy.s l3 r9, r2.h, r12.l
+  mpy.rs l2 r7, r11.l, r3.l | yld p2, a0+r | mpy.r l0 r13, r0.h, r11.l
+  shift.rs l0 r13, r4, 15 | yld p4, a0 | msu.r l2 r0, r4.h, r15.h | msu l1 r10, r12.l, r6.l
+  yst r3, a1+ | shift l0 r3, r11, 8 | mac l3 r1, r11.h, r5.h
+  sub l1 r9, r8, r2 | set xa1, 48 | set ya3, 2490
+  yst r2, a1+ | mac.s l1 r4, r0.l, r15.h | xld p5, a3+ | mac l2 r3, r4.h, r10.l
+.line
+outer5: mpy l3 r10, r0.h, r5.l | xld p2, a0+ | add l2 r9, r3, r2 | add.rs l1 r12, r5, r7 | yst.h r10, a2
+  nop | msu.r l3 r1, r12.l, r8.l
+  mpy.s l0 r6, r6.h, r7.h | xld p4, a0+m | sub.rs l1 r2, r4, r12 | nop
+.line
+inner6: msu l0 r14, r2.h, r3.h | xld p5, a0 | add l1 r12, r6, r2 | mpy.r l3 r2, r6.h, r8.h
+  sub.s l3 r5, r6, r12 | yst r9, a1+r | shift l0 r15, r0, -2
+  mac.rs l1 r11, r14.l, r7.l | sub.r l3 r14, r4, r0 | set ya3, 2504 | xst.h r10, a2+
+inner_end7:
+  mac l3 r14, r3.h, r2.h | yld p1, a1+m
+  mac l2 r3, r2.h, r1.h | mov l3 r13, r6
+outer_end8:
+  msu.r l0 r8, r13.l, r13.l | mac.r l1 r10, r7.h, r2.h | xst.h r11, a0+m
+  mac l3 r14, r3.l, r15.l | yst.h r6, a3 | mpy.r l1 r2, r12.h, r5.h | sub l2 r6, r15, r2
+  xld p1, a2
+  mpy l0 r7, r15.h, r4.l | yld p6, a2+
+  qmpy g0, p2, r5.h | yst.h r9, a2+m | set ym2, 3
+  nop
+  xld p2, a2+ | sub.s l2 r7, r12, r4 | mov.s l0 r0, r4 | mpy l1 r10, r14.h, r4.l
+  sub l3 r1, r11, r10 | xld p5, a3 | sub l0 r3, r5, r7 | yld p6, a2+m
+  msu.rs l0 r1, r4.h, r7.l | mac l1 r5, r8.l, r3.l | yst.h r3, a1+r | xst.h r7, a2+m | mpy l3 r3, r3.h, r7.l
+  mpy.rs l2 r13, r1.l, r1.h | mpy l3 r6, r4.h, r4.l | mov l0 r0, r11 | xld p5, a2+m
+  mov.r l2 r2, r11 | add.rs l0 r1, r13, r3 | xst r4, a1 | mov l3 r5, r7 | yst r2, a3
+  yld p4, a0+m | xld p5, a1+r | mov l0 r4, r1 | shift.rs l1 r2, r6, -2
+  mov.r l3 r2, r2 | add.rs l1 r7, r9, r14 | sub.r l2 r4, r12, r14 | xst r4, a3
+  msu l1 r9, r15.h, r4.h | mov l0 r8, r0 | sub l3 r11, r2, r13 | yst.h r10, a0+
+  set ym3, -31 | msu l3 r3, r0.l, r10.l | xst r0, a0+ | sub.s l2 r4, r5, r15
+  qmpy g2, p1, r2.l | yld p3, a2 | brnz r13, skip9
+  xld p4, a3+m | qmsu.r g0, p7, r2.l | set xm0, 63
+  sub l2 r8, r11, r15 | mac.r l1 r13, r15.l, r12.l | mac l3 r6, r7.h, r7.l | add.r l0 r9, r9, r11
+  xld p0, a1+ | set xa3, 2916 | qmpy.s g1, p5, r1.h
+skip9: xst.h r4, a3 | mov.r l0 r11, r0 | mov.r l2 r5, r10 | mov l3 r4, r11
+  lcount 0, 1
+  lcount 1, 1
+  loop 0, outer10, outer_end13
+  loop 1, inner11, outer_end13
+  set xa2, 1384 | yst.h r12, a2
+  qmpy.s g1, p5, r1.l | xst r6, a3+ | yld p1, a1
+  yld p3, a2+ | qmac.rs g3, p1, r7.h | xld p1, a3
+  yst.h r2, a0+ | mac l1 r2, r12.h, r7.h
+  shift.s l2 r5, r0, -10 | xld p0, a2+
+  mov.r l3 r0, r0 | mov.s l0 r7, r0 | mpy l1 r8, r10.h, r2.h
+  yld p0, a0+ | mov l3 r3, r12 | set ym2, 4
+  sub.s l2 r12, r6, r5 | nop | yst r6, a2+ | mac l3 r6, r4.l, r5.h | mov.rs l1 r13, r11
+  qmac g3, p6, r4.l
+  shift.s l0 r13, r13, -18 | mac l1 r8, r5.l, r1.l | yld p3, a0+ | xld p2, a3+
+  xst r6, a3+ | set xa3, 2922 | yld p0, a1+m
+  mpy.rs l2 r11, r7.h, r1.l | xst r12, a1+m | yld p7, a2+ | sub l1 r4, r9, r11
+  yst r3, a1+
+  yst r1, a2 | xld p4, a0 | set ya2, 3457 | qmpy.s g1, p4, r5.h
+.line
+outer10: sub l3 r13, r4, r4 | mpy l0 r1, r1.l, r8.l
+.line
+inner11: sub l2 r6, r6, r1 | xld p7, a2+m | mov.s l0 r10, r13 | mac.s l3 r7, r14.h, r7.l
+  xld p3, a2+m | set ym3, 5
+outer_end13:
+  yst r15, a1 | qmpy.s g1, p5, r7.l
+  lcount 0, 3 | yld p5, a1+ | qmpy.s g1, p4, r12.h
+  loop 0, body14, end15
+  msu l3 r12, r15.h, r8.h | shift l0 r1, r15, 8 | add.s l1 r3, r10, r0 | yld p5, a0+m | xst.h r15, a2+
+  xld p2, a2 | mov l3 r10, r14
+  add l3 r2, r0, r1 | mpy l1 r8, r10.h, r14.h | mac l0 r12, r4.h, r6.h
+  sub l3 r2, r4, r14 | shift l2 r0, r1, -19 | xld p3, a1+r | shift l1 r11, r13, 16 | yld p7, a1+m
+  msu.s l3 r10, r1.l, r5.h | yld p1, a1+m | xld p2, a1+r
+  mpy l0 r0, r14.l, r11.h | msu.s l2 r9, r14.l, r3.h | mpy l1 r7, r7.l, r8.l | xld p5, a0
+  xld p2, a3 | yld p1, a0 | set xm3, 13 | qmsu g2, p6, r0.h
+  yld p6, a3 | xld p2, a2+m
+  set xm0, 24 | msu.s l2 r6, r4.h, r8.l | set ya3, 2481 | yld p0, a3+
+  xld p5, a0 | nop | qmpy g0, p4, r5.l | yst.h r3, a0+m
+.line
+body14: qmsu g0, p6, r13.h | xst r11, a0
+  yld p4, a1+ | qmpy.r g1, p2, r8.l | xst.h r6, a1+
+end15: xst r2, a1+r | qmsu g2, p6, r6.h
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt
+
+.section
+; random program 5, seed 1
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 3746 | set ya0, 3713
+  set xm0, -52 | set ym0, -13
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 791 | set ya1, 2623
+  set xm1, -4 | set ym1, 37
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 407 | set yb2, 184
+  set xl2, 3 | set yl2, 4
+  set xa2, 3278 | set ya2, 1488
+  set xm2, -2 | set ym2, 6
+  set xb3, 365 | set yb3, 39
+  set xl3, 3 | set yl3, 6
+  set xa3, 2943 | set ya3, 348
+  set xm3, 4 | set ym3, 38
+  add.rs l3 r7, r13, r6 | mov.r l2 r6, r2 | xld p0, a1+m | brneg r5, skip1
+  shift.s l0 r13, r1, 14 | shift.r l1 r6, r0, -6 | yld p1, a0+ | xld p2, a2+ | mac l3 r14, r14.h, r3.h
+  mpy l3 r1, r7.h, r12.l | sub.r l1 r14, r6, r4
+  yld p1, a2+m | xld p6, a1 | add.rs l0 r8, r9, r15
+skip1: xld p5, a3
+  yld p4, a3 | qmsu.r g1, p6, r15.l | brz r5, skip2
+  xst r3, a1+m | add.r l1 r13, r2, r6 | shift l3 r8, r13, 14 | shift.s l0 r6, r13, -20 | yld p5, a0+
+  qmpy g1, p7, r12.h | yld p4, a3+
+  mov.rs l0 r3, r9 | msu.rs l1 r1, r9.l, r8.l | yld p7, a0+r | msu.s l2 r6, r7.l, r3.h
+  add.s l1 r1, r9, r12 | add.rs l0 r12, r1, r10 | mov.s l3 r13, r6 | mov l2 r4, r4
+skip2: msu l1 r2, r9.l, r15.h | mov l3 r7, r14 | xst r13, a2
+  yld p1, a2 | qmpy.rs g3, p2, r9.l | set ym2, -27 | xld p2, a1+m
+  xld p5, a3+m | qmsu.r g1, p4, r10.h | yld p1, a0+
+  yld p4, a0 | qmsu.s g1, p6, r5.l | xld p0, a3+m
+  set ya1, 2938 | qmac g0, p0, r4.l
+  set ym0, 62 | xld p6, a1+m | mac l0 r6, r4.h, r8.h
+  set ym1, -1 | qmpy g2, p2, r7.h
+  nop
+  mov l0 r13, r7 | yld p7, a1+m | msu l1 r9, r12.l, r15.l
+  mov l1 r11, r3 | sub.r l2 r7, r13, r0 | mov.r l3 r2, r2 | xld p0, a3+
+  add.s l3 r2, r2, r13 | msu.s l2 r10, r7.l, r6.l | xst.h r3, a0+m | mac l0 r6, r10.l, r2.h
+  xst r10, a3+m
+  xst r9, a0+ | mov l2 r4, r9 | mpy l0 r10, r13.l, r2.h | yst.h r10, a2+m | mov l1 r6, r13
+  lcount 0, 0 | xld p2, a2+ | sub l2 r15, r3, r5
+  loop 0, body3, end4
+  yld p5, a3 | xld p0, a0+m
+  yst.h r13, a0+r | qmpy g3, p6, r14.l | xst r1, a0+r
+  set xa1, 256
+  set xa3, 2931 | sub l2 r12, r12, r8 | xld p2, a3+ | yst.h r1, a3+
+  yld p5, a2+m | set xa0, 950 | shift.s l1 r6, r6, -6
+  yst r5, a2+ | mac.r l0 r1, r10.h, r10.l | mac l1 r4, r12.h, r8.h | set ya2, 1474
+  msu l3 r7, r13.l, r1.l | yld p2, a0+r
+  xld p6, a2+ | mac l1 r7, r8.l, r0.h | sub l0 r14, r7, r3 | yst.h r14, a2
+  xld p6, a3+m | yst r5, a0+r
+  qmpy.rs g1, p7, r10.h | yld p4, a3+ | xld p6, a3
+  qmac g2, p0, r15.h
+  mov l0 r10, r0 | set xa1, 2678 | xld p1, a0
+  xst r8, a0+ | add.s l1 r3, r8, r11 | msu l0 r13, r14.l, r13.h | nop | mpy l3 r11, r14.l, r8.l
+.line
+body3: mac.r l2 r7, r13.l, r6.l | shift l0 r10, r2, 8 | sub.rs l3 r3, r2, r9 | yst r12, a2+m
+  shift l0 r12, r7, 12 | xst r13, a2 | set xm1, -26
+  msu l0 r14, r14.l, r6.h | set ya0, 213 | mpy l3 r15, r7.l, r11.h | yld p5, a2+m
+  set xm3, -19 | yst.h r7, a0 | add.s l3 r5, r8, r7
+end4: nop | xst r10, a3+ | yst.h r0, a3+ | set xa1, 3304
+  lcount 0, 3 | yld p3, a3
+  loop 0, body5, end6
+  msu l0 r14, r4.h, r8.l | sub l1 r13, r4, r9 | xst r9, a0
+  yld p6, a1+m | xst.h r3, a2+m | mpy.s l1 r11, r10.l, r2.h
+  shift l1 r4, r14, -14 | msu l0 r6, r11.h, r5.l | add l2 r0, r8, r3 | xst r0, a3+m
+  yst.h r12, a2+m | xst.h r10, a0+r
+  mov.r l2 r15, r9 | shift l0 r0, r2, 11 | mpy.s l1 r3, r1.l, r15.l | mpy l3 r2, r4.l, r6.l
+  msu.rs l0 r5, r11.l, r7.h | shift.r l2 r13, r0, -11 | mac l1 r2, r13.l, r2.h | yld p0, a0
+  mpy l0 r6, r10.l, r11.l | add.s l3 r7, r9, r10
+  qmac.s g1, p0, r8.h | xst.h r12, a1+
+  yld p7, a1+r | mov l2 r13, r12 | shift.rs l0 r4, r15, -1
+  shift.r l1 r4, r7, -5 | mpy l0 r3, r1.l, r9.l | yld p5, a2+m | sub.r l2 r14, r6, r7
+  mpy.s l3 r5, r15.h, r12.l | mac.rs l0 r3, r15.h, r8.l | yld p5, a3+
+.line
+body5: xld p3, a0 | msu.rs l3 r9, r5.l, r8.l
+  xld p3, a1+r | mpy.rs l1 r4, r1.l, r7.h | sub.s l3 r2, r12, r9 | mov l0 r15, r9
+  xst r11, a0+m | yld p4, a1+m | qmpy.rs g0, p1, r6.h
+  set xm1, -4 | xst.h r11, a0+r | sub.rs l2 r9, r14, r4 | yst.h r13, a1+
+  msu.r l2 r4, r8.l, r14.l | xst r6, a1
+end6: qmac.rs g1, p0, r4.h | xst.h r0, a0+m
+  lcount 0, 4 | xld p0, a2
+  loop 0, body7, end8
+  msu l1 r9, r12.h, r7.h | mov.r l2 r14, r12
+  msu l2 r5, r5.l, r13.l | msu l1 r4, r14.l, r7.h | mpy.r l3 r14, r12.h, r13.l | set xm1, -16
+  sub.s l1 r7, r15, r4 | msu l2 r13, r6.h, r10.h | xld p7, a1 | sub.s l0 r1, r7, r3
+  xld p2, a3+ | mov l3 r7, r15 | mpy.r l2 r6, r0.h, r15.l | mac l0 r12, r5.h, r15.h
+  set ym0, 57 | mac.s l0 r5, r14.h, r7.l | yst.h r7, a3+m | msu.r l2 r12, r7.h, r11.h
+  shift.r l0 r6, r12, -19 | set ya2, 1487 | mac.rs l1 r12, r0.l, r2.h | sub.s l3 r15, r2, r15
+  mov.s l0 r7, r2 | sub l3 r8, r12, r0 | xld p0, a0+ | sub l1 r6, r8, r1
+  mac l3 r10, r5.h, r1.l | sub.r l0 r2, r12, r0 | xst.h r10, a1
+  xld p2, a3 | qmpy.rs g2, p5, r13.l | yld p6, a0
+.line
+body7: xld p4, a1+m | msu l1 r4, r2.h, r12.h | yld p1, a2+
+  sub.s l0 r11, r12, r3 | xst r14, a2+ | mpy l3 r4, r2.h, r11.l | yst.h r12, a3 | mac.r l2 r10, r14.h, r15.h
+  yld p6, a1+m | add l2 r0, r2, r0 | set ym1, 7 | mov l3 r4, r3
+end8: msu.r l1 r2, r4.l, r2.h | shift.rs l0 r13, r15, -13 | shift l2 r4, r13, 19 | msu.r l3 r10, r2.l, r15.l
+  xst r0, a0+r
+  msu.s l3 r7, r14.h, r11.l | mpy.s l2 r13, r5.h, r6.l | xld p5, a2+m
+  yld p5, a1+m | xld p0, a3+
+  yst r14, a3+m | mov l0 r4, r6
+  sub l0 r0, r4, r8 | shift l3 r14, r11, -16
+  add.rs l1 r2, r9, r14
+  yld p7, a2 | set ym1, 16 | qmsu g2, p3, r10.h
+  lcount 0, 2
+  lcount 1, 3
+  loop 0, outer9, outer_end12
+  loop 1, inner10, inner_end11
+  msu.r l1 r6, r14.l, r4.h
+  mac.rs l0 r2, r2.l, r3.l | set xm3, 19 | yst r0, a0+r | mpy l3 r4, r14.l, r12.h
+  shift.rs l0 r9, r3, -16 | mov l3 r12, r4 | add.rs l1 r11, r11, r3 | xld p7, a2 | yld p3, a1+m
+  msu l3 r11, r2.h, r13.l
+  yst r2, a0+m | mac.s l1 r6, r8.l, r12.l | xst r3, a2+m | mpy.r l3 r3, r12.l, r14.h
+  yst.h r8, a3+m | qmac g2, p4, r10.l
+  xst r5, a2 | msu l0 r7, r0.h, r6.h | msu.s l2 r1, r12.l, r2.h | yld p5, a0+r | sub l1 r2, r6, r8
+  mac.r l0 r6, r3.h, r6.h | set ya2, 1481 | xld p4, a1+r | yld p5, a2+m | add.r l1 r3, r2, r12
+  sub l3 r6, r10, r2 | mov l2 r2, r14 | shift.rs l0 r5, r6, 16 | msu l1 r7, r12.l, r4.h
+  qmpy g0, p6, r13.l
+  xld p6, a3 | sub.r l0 r11, r14, r15 | shift.s l2 r14, r11, 20
+.line
+outer9: mpy.s l0 r3, r3.l, r2.l | nop | xld p5, a3
+  xst r12, a1+r
+  xst.h r12, a3 | set xm1, -37
+.line
+inner10: xst.h r9, a0+r
+inner_end11:
+  mov.s l3 r0, r7 | xst.h r10, a0+r
+  qmsu g0, p4, r4.h | yld p4, a1
+outer_end12:
+  yld p3, a0 | xst r14, a1 | qmpy g3, p2, r5.h | set xa0, 1311
+  lcount 1, 2 | xst.h r13, a2+ | mac l3 r6, r11.l, r10.l
+  loop 1, body13, end14
+  qmpy.rs g2, p7, r1.l | xst r10, a2+ | yld p2, a3+
+  mpy.r l3 r4, r3.h, r12.h | mac l2 r7, r0.h, r8.h | yld p1, a3+m | shift l1 r14, r15, -11
+  xld p4, a3+m | set xm2, 10
+  xld p0, a3 | yld p3, a0
+  xld p0, a0+m | qmsu.s g2, p1, r3.l
+  mpy l0 r7, r13.l, r5.h | mpy l2 r4, r4.h, r6.h | yld p0, a0+ | sub.rs l1 r3, r1, r5
+  msu.s l1 r8, r5.h, r0.l | yst.h r5, a0+ | set ya1, 1277
+  xld p1, a0+r
+  yld p7, a3 | qmac g0, p5, r12.h | xst.h r10, a0+m
+  yst r8, a2 | shift.rs l2 r5, r15, -10 | xst r10, a1+
+  set xa3, 2938 | xst r10, a2 | sub l1 r12, r12, r15 | set ya2, 1491
+  xst.h r2, a0 | set ya0, 9
+  set ym3, 3 | add l2 r1, r14, r9
+  mov.s l3 r14, r10 | mov.r l2 r4, r11
+.line
+body13: yst.h r0, a3+ | sub.rs l3 r6, r4, r3 | xst r1, a3+m | add l1 r1, r2, r7 | msu l2 r7, r11.l, r5.h
+  shift l2 r13, r8, -10 | xld p3, a2+m
+  mov l2 r15, r9 | set ya2, 1480 | shift.rs l1 r5, r9, 12 | xst.h r7, a2+
+end14: xld p3, a0 | yld p1, a0+m | msu l0 r9, r6.l, r12.l
+  qmpy.rs g0, p0, r0.l | xld p4, a1+m
+  qmsu.rs g0, p5, r5.l
+  shift l3 r12, r2, -19 | mpy.r l0 r11, r10.h, r9.h | yst r8, a1+ | mpy.rs l1 r0, r8.h, r7.h
+  add.r l0 r6, r7, r11 | set xa2, 3266 | xld p5, a0+r | mpy l3 r12, r11.l, r14.h
+  mac l0 r7, r5.l, r1.l | mov l3 r8, r6 | add l2 r10, r10, r6
+  add.s l0 r4, r13, r2 | yld p0, a0+
+  xld p7, a1+ | set xm3, 21
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt

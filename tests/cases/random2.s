@@ -613,3 +613,529 @@ end19: xld p2, a3
   xst r13, a0+m
   xst r14, a0+m
   xst r15, a0+m | halt
+
+.section
+; random program 3, seed 2
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 1070 | set ya0, 412
+  set xm0, -35 | set ym0, -45
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 337 | set ya1, 4004
+  set xm1, -9 | set ym1, -55
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 265 | set yb2, 259
+  set xl2, 3 | set yl2, 6
+  set xa2, 2123 | set ya2, 2119
+  set xm2, 0 | set ym2, 28
+  set xb3, 427 | set yb3, 165
+  set xl3, 4 | set yl3, 1
+  set xa3, 3445 | set ya3, 1323
+  set xm3, 20 | set ym3, 0
+  yld p2, a3 | xld p4, a1+m | brnz r9, skip1
+  xld p3, a3+
+  msu.s l2 r5, r3.h, r5.l | yst r3, a3 | add.s l3 r13, r12, r7 | shift l1 r10, r15, 4
+  mov.rs l1 r12, r14 | xst r6, a1+ | yld p1, a2 | mov l0 r10, r10
+  shift l3 r3, r11, -11 | xld p0, a2+ | sub l1 r15, r3, r5
+skip1: set xm0, -18 | add l1 r0, r4, r13 | mov l2 r1, r10 | xst.h r2, a2+
+  yld p5, a2+m | set ym3, 5 | brnz r0, skip2
+  add l3 r8, r13, r1 | yld p6, a3+ | xst.h r2, a0+r | shift.s l0 r10, r12, -4
+  yld p7, a3+ | mpy l2 r7, r3.h, r0.l | shift l1 r1, r5, -5 | mov l3 r0, r12
+  nop
+  qmsu g0, p4, r13.l
+skip2: msu l3 r14, r5.l, r13.h
+  mac l0 r7, r2.l, r9.l | yld p6, a3+ | xld p5, a1+ | msu l2 r9, r10.l, r4.l | add.rs l3 r14, r7, r14
+  shift.r l3 r14, r14, -7 | mov.rs l2 r1, r14 | set ym1, -47
+  mac l0 r4, r7.h, r0.l | add l2 r8, r2, r15 | sub.s l1 r10, r4, r0 | mpy l3 r3, r7.l, r8.h
+  set xm0, -15 | nop | sub l1 r12, r6, r0 | mov.r l0 r4, r5
+  sub.r l2 r15, r1, r11 | msu l3 r5, r10.l, r12.h | xld p0, a0+r | yld p4, a0 | nop
+  yld p3, a3 | shift.s l0 r2, r12, -2 | xld p4, a3+ | mpy l1 r15, r8.h, r5.l | shift.r l3 r14, r9, 5
+  yld p7, a0+ | shift.r l0 r6, r4, 18 | mpy l3 r3, r0.h, r10.h | sub.s l1 r9, r11, r0
+  qmpy g2, p5, r9.l | yst r14, a3+
+  add.rs l0 r11, r9, r1 | mov.rs l2 r8, r11 | yld p7, a0 | brnz r14, skip3
+  xst r4, a3+ | qmpy g0, p6, r10.h
+skip3: xst.h r1, a1 | yld p6, a1+m | qmpy.r g2, p4, r14.h
+  set ym3, 0 | sub l2 r13, r1, r0 | set xa2, 2141 | brneg r0, skip4
+  set xa3, 3445 | xld p0, a2 | mov.rs l3 r3, r0 | mpy l2 r8, r6.h, r6.h
+  qmsu.s g1, p7, r7.h | nop | set ya1, 1359 | yld p0, a3+ | xld p4, a1+r
+skip4: set xm2, 6 | xst r5, a0+m | shift.rs l3 r0, r1, -17 | mac l1 r10, r2.h, r5.l
+  xld p2, a2 | mac l2 r11, r1.l, r5.l
+  mpy.r l0 r0, r15.h, r3.h | xst.h r7, a1+m | sub.r l3 r14, r12, r8 | set xa0, 2677
+  qmsu.rs g0, p6, r10.l | yld p6, a2+
+  mov.s l1 r3, r12 | msu.r l2 r11, r5.l, r2.h | yld p3, a2 | brnz r14, skip5
+  qmpy g1, p2, r3.h | yld p7, a0+m | xst r1, a3+m
+skip5: yst r8, a1+ | qmsu g0, p1, r1.h
+  yst.h r3, a1 | mov l0 r6, r5
+  msu.rs l0 r1, r15.l, r3.l | mov l2 r7, r9 | sub l1 r10, r2, r4 | xld p7, a0 | yld p2, a2
+  xst r6, a3+ | nop | yld p0, a0+m | qmpy.rs g3, p1, r3.h
+  add.rs l0 r11, r10, r13 | set xa0, 719 | mpy.s l1 r10, r15.l, r8.h | yld p7, a3+m
+  yld p5, a0+r
+  sub l0 r10, r3, r13 | shift.rs l3 r1, r2, 2 | shift.r l2 r15, r2, 19 | brneg r12, skip6
+  yld p7, a2+m | set xm0, 22
+  msu.rs l1 r2, r15.h, r10.l | yld p6, a3 | mov l3 r6, r5 | sub.s l0 r7, r13, r2
+  nop | mov.r l3 r12, r8 | msu.rs l0 r6, r11.l, r8.l | mov.s l1 r14, r15 | yld p5, a2+
+  shift l0 r3, r8, 13 | sub l3 r0, r6, r2 | yld p6, a3+m
+skip6: xld p4, a0+m | add.r l0 r0, r8, r14 | msu l3 r2, r11.h, r10.l
+  lcount 0, 2
+  lcount 1, 1
+  loop 0, outer7, outer_end10
+  loop 1, inner8, outer_end10
+  xst r8, a1+r
+  mpy.rs l3 r0, r14.h, r2.h | msu l1 r9, r10.h, r15.h | yst r2, a2+ | mov.rs l2 r1, r14
+  set ya2, 2089 | yld p2, a0+ | mac l1 r7, r13.l, r8.h | mac.rs l2 r8, r3.h, r7.h
+  qmsu.r g0, p3, r1.h
+  yld p2, a2+m | xld p0, a3+
+  yst.h r14, a3+ | sub.s l0 r5, r13, r4 | msu l1 r10, r0.l, r14.h | mac.r l3 r13, r7.l, r6.l
+  msu.s l3 r12, r8.h, r10.l | xld p1, a1+
+  yld p5, a2+ | xst.h r14, a1+
+  set ym0, 63 | yst.h r9, a2+m
+  xld p7, a0
+  mov.s l0 r13, r7 | yld p4, a1+m | msu.rs l1 r10, r1.l, r6.l | nop | mpy l2 r11, r6.h, r11.l
+  xld p2, a2+ | yst r11, a3+m
+  mpy l0 r2, r12.h, r12.l | yst r5, a0
+  mac l2 r7, r3.l, r13.h | set ym0, 24 | shift.rs l0 r4, r5, -14 | shift.s l1 r10, r5, 15
+.line
+outer7: yld p7, a3+m
+  nop
+.line
+inner8: qmpy.s g0, p2, r4.h | yld p2, a0+m | xld p4, a3+m | set ym1, 29
+outer_end10:
+  mpy.r l3 r15, r3.h, r10.l | mac.s l0 r0, r11.l, r5.l | sub.r l2 r10, r3, r4 | xld p4, a1+ | yld p6, a2+
+  sub l3 r12, r15, r12 | yst.h r0, a0+r
+  qmsu g2, p4, r13.h
+  mpy l1 r10, r13.h, r1.h | yst.h r13, a2+ | add l0 r14, r4, r1 | xld p4, a3+ | add l3 r15, r2, r5
+  nop
+  add l2 r10, r9, r13 | mac.s l1 r6, r2.h, r8.h | msu l3 r1, r11.l, r10.h | xst r13, a3
+  msu.s l1 r11, r11.h, r3.h | set xa0, 3606 | mac l0 r14, r3.l, r8.h
+  xld p6, a3+
+  yst r11, a3 | shift l1 r15, r0, -5 | add.rs l0 r4, r7, r9 | xst.h r4, a0+r
+  yst r10, a0+r
+  shift.s l0 r14, r8, 6 | add l3 r1, r6, r7
+  xld p2, a3 | yst r2, a2
+  xld p0, a2+ | mpy.rs l1 r7, r9.h, r15.h | yld p4, a1+
+  shift l3 r7, r13, 13 | mac.r l1 r6, r7.h, r15.l | xst r11, a0+r
+  set ym2, 34 | mov.rs l2 r5, r6
+  yst.h r9, a1+r | xst.h r7, a0+r | set xa0, 773 | set ya3, 1325
+  mac.rs l1 r14, r3.h, r15.l | sub l3 r7, r15, r3 | mov.s l0 r6, r9 | yld p1, a0+m
+  xst r7, a1+
+  shift l0 r11, r8, 14 | mac l3 r6, r4.l, r1.h | mac l2 r5, r8.h, r6.l | sub.r l1 r0, r9, r1
+  xst.h r9, a2+m | qmpy.r g2, p2, r1.l
+  yld p3, a2+m | qmpy g2, p5, r12.h
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt
+
+.section
+; random program 4, seed 2
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 3363 | set ya0, 337
+  set xm0, 4 | set ym0, -46
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 2689 | set ya1, 3891
+  set xm1, -13 | set ym1, 33
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 74 | set yb2, 56
+  set xl2, 7 | set yl2, 8
+  set xa2, 634 | set ya2, 474
+  set xm2, -21 | set ym2, -62
+  set xb3, 289 | set yb3, 425
+  set xl3, 6 | set yl3, 4
+  set xa3, 2349 | set ya3, 3428
+  set xm3, -12 | set ym3, -7
+  yld p2, a2 | shift.r l3 r8, r7, 20
+  set xm1, 49 | mov l1 r15, r8 | sub.s l0 r11, r10, r13 | yld p2, a3
+  set xm1, -63 | qmac.rs g0, p6, r14.h | xld p7, a2+
+  mpy l2 r0, r9.l, r11.h | set ya0, 4080 | yld p2, a0 | mov.s l1 r2, r4
+  xst r3, a2+m | yst.h r8, a3+ | msu l3 r11, r3.l, r10.h
+  xld p3, a0 | add l2 r13, r10, r2 | mpy.r l0 r3, r3.l, r5.h | yld p0, a0+m | msu l3 r2, r0.l, r0.h
+  yld p2, a3 | msu.rs l1 r7, r14.h, r0.l | add.rs l0 r3, r7, r8 | xst.h r10, a3 | sub l3 r13, r10, r11
+  shift.s l0 r4, r4, 19 | mov.s l1 r3, r12 | shift.s l3 r5, r12, 0 | mac.r l2 r7, r13.l, r11.l
+  lcount 0, 3
+  lcount 1, 2
+  loop 0, outer1, outer_end4
+  loop 1, inner2, inner_end3
+  mpy l1 r15, r4.l, r11.l | xld p1, a3+ | mov.r l0 r11, r1 | shift.s l2 r6, r13, -10 | yst r11, a0+r
+  shift l0 r9, r5, -10 | yst r0, a1+ | sub l2 r4, r11, r6
+  msu l1 r7, r0.h, r8.l | mac l3 r10, r6.l, r9.l | mpy.rs l2 r14, r2.h, r4.l | yld p6, a2+m | xld p0, a1+
+  mpy l0 r12, r1.l, r3.h | yst r4, a1+r | xst.h r10, a0+ | mac l2 r11, r13.l, r13.l
+  add.rs l2 r2, r1, r10 | xst r9, a1+
+  mov.rs l2 r12, r6 | xld p5, a2+
+  qmac g3, p2, r2.l | yst.h r8, a2+ | set ym3, -6 | xst r1, a2+m | set xm3, 6
+  xld p6, a1+m | yst r14, a3 | add l1 r1, r9, r13
+  xld p2, a0+m
+  xld p2, a3 | shift l2 r10, r7, 5 | msu l3 r12, r13.l, r1.h | yst r11, a2+m | shift.s l0 r13, r10, -8
+  yld p2, a2 | xld p4, a1+r | set xm3, -47 | sub.rs l3 r14, r1, r15
+.line
+outer1: shift l0 r8, r13, 19 | shift.r l2 r5, r10, 2 | yld p1, a2+ | sub l3 r4, r2, r1
+.line
+inner2: xld p4, a0+ | mac l2 r0, r6.h, r2.h | mpy.rs l1 r5, r14.l, r9.h
+  xld p2, a1+ | set xm3, -40 | yld p0, a0+ | qmpy g3, p2, r7.h
+  mov l3 r3, r8 | shift.s l2 r6, r8, 5 | xld p6, a3+
+inner_end3:
+  shift l2 r1, r3, 19 | mpy.s l0 r13, r4.l, r6.l | xld p4, a3+m | add l1 r0, r10, r14
+  sub.r l3 r12, r6, r1 | msu l1 r3, r14.l, r0.l | shift l2 r0, r8, -6 | yld p7, a2+m
+outer_end4:
+  qmpy g2, p5, r8.h | xld p1, a0
+  sub l2 r4, r2, r8 | mac.rs l1 r1, r10.l, r1.h | add.r l0 r13, r15, r8 | br skip5
+  sub.rs l3 r13, r10, r0 | add.rs l1 r1, r14, r6 | xst r6, a0
+  qmac g2, p2, r3.h | xld p2, a3+
+skip5: qmpy.rs g2, p7, r6.l | xld p6, a3+m
+  lcount 0, 3
+  lcount 1, 1
+  loop 0, outer6, outer_end9
+  loop 1, inner7, inner_end8
+  shift l3 r13, r10, -15 | add l2 r15, r10, r15 | msu l1 r5, r12.h, r10.h
+  mac.rs l3 r3, r12.l, r8.l | mac.r l2 r13, r3.h, r14.h | mov.r l1 r2, r6 | sub.rs l0 r0, r5, r8
+  yst.h r13, a3
+  mov l1 r12, r2 | msu.s l2 r6, r15.h, r3.h
+  xld p2, a1+m
+  yst.h r13, a0 | mpy.r l3 r0, r11.l, r9.h | set ya3, 3417 | mac.r l0 r9, r8.l, r15.l
+  yst r8, a3 | qmpy.rs g1, p0, r14.h
+  xld p4, a0+ | add l1 r13, r12, r14 | mac.r l0 r11, r6.h, r13.l | yld p0, a0+m
+  set xm2, -34 | sub l2 r3, r3, r3 | add.rs l0 r4, r5, r15 | mov.s l3 r9, r13
+  set xa3, 2329 | shift l0 r7, r1, 18 | mov.s l1 r2, r15 | xld p5, a3+m
+  yld p0, a0+m | shift.s l3 r10, r13, 12 | mov.r l0 r9, r5 | xst r11, a2+
+.line
+outer6: qmpy.r g3, p4, r0.h | xld p0, a3+ | yst.h r0, a0+
+  add.r l2 r7, r0, r2 | msu l1 r10, r11.l, r11.l | yld p7, a1+r | mov.s l0 r3, r2 | xld p4, a0+r
+  xld p7, a3+m | mpy l0 r1, r4.h, r12.h | add l3 r2, r7, r14 | yst.h r14, a2+m
+.line
+inner7: set xm1, 49 | xld p2, a3+ | qmpy.r g3, p7, r9.h
+  yld p3, a3
+  sub.s l3 r7, r15, r10 | sub.r l1 r15, r7, r4 | yld p1, a2
+inner_end8:
+  qmac.rs g1, p3, r11.l | yst.h r13, a1 | xld p4, a0+r
+  msu.s l3 r1, r7.h, r9.l | mpy l0 r2, r1.h, r9.l | msu l1 r11, r11.h, r5.h
+outer_end9:
+  msu l3 r4, r13.l, r12.l | yst.h r5, a1+
+  msu.rs l3 r1, r13.l, r12.l | xld p2, a0 | yst r14, a2+m | brnz r13, skip10
+  qmpy.r g3, p5, r13.h | xld p5, a3+
+  xst.h r12, a3 | qmpy g3, p3, r2.h
+  yld p6, a2 | xst r11, a1+m
+  xld p2, a2 | yld p7, a3+ | qmsu g0, p0, r9.h
+skip10: xst.h r2, a2 | msu.rs l0 r13, r11.l, r11.l | msu.rs l1 r1, r11.h, r14.l
+  msu l3 r7, r5.h, r5.h | shift l0 r14, r11, 2 | mpy l1 r10, r14.l, r5.l | shift l2 r11, r6, -10
+  yld p1, a1+ | xld p5, a2+ | qmac.s g1, p3, r9.l | set xm3, -26
+  yld p6, a3+ | qmsu.rs g2, p4, r15.h
+  mac l0 r4, r0.h, r2.l | nop | mac.s l1 r0, r15.h, r0.h | msu l3 r14, r5.h, r6.l | xst.h r13, a2+m
+  yld p4, a0+ | mov l1 r14, r11 | mpy l2 r2, r6.h, r11.h | brneg r13, skip11
+  msu l0 r15, r15.h, r6.l | msu.rs l3 r7, r8.l, r14.h | msu.s l2 r6, r7.h, r13.l | add.s l1 r11, r0, r1
+  yst r8, a1+r | xst r2, a1 | set xm0, 24
+  yld p0, a2+ | xld p6, a0+m | nop | sub.s l3 r7, r14, r9
+skip11: yld p5, a2 | xst.h r6, a3 | mov l0 r1, r0
+  add.r l2 r14, r1, r5 | add.rs l3 r9, r9, r2 | shift l0 r6, r14, 18 | yld p6, a0
+  yld p1, a0 | xld p4, a0+r
+  mac l3 r4, r2.h, r14.l | xst r1, a2+m | sub l2 r7, r12, r10 | add.s l0 r0, r15, r12
+  msu.s l1 r3, r0.l, r10.l | msu.r l0 r4, r3.l, r8.l | set xm1, 26
+  mov l0 r2, r12 | xst r9, a1+r
+  qmsu.s g0, p5, r1.l | xst r8, a2+m | yld p6, a1
+  msu.s l1 r9, r3.l, r1.l | yst.h r1, a1+ | mpy l3 r7, r11.h, r6.h | xld p0, a3+
+  yld p1, a1 | qmsu g2, p4, r4.h | xst r12, a2+
+  yst r3, a2 | qmsu.rs g3, p4, r12.l | set ya2, 471 | brneg r2, skip12
+  shift l2 r13, r12, 18 | xld p3, a3+m
+  shift l0 r6, r12, 7 | mac.r l3 r8, r3.l, r5.l | sub l2 r0, r0, r0
+skip12: yst.h r5, a3+m
+  shift l1 r14, r13, -8 | mpy.s l2 r1, r12.l, r13.h | yld p3, a1+ | msu.rs l0 r11, r4.h, r15.h
+  msu.s l3 r2, r9.l, r3.h | shift.r l1 r0, r3, -10 | mpy.rs l0 r5, r5.l, r12.l | mov.s l2 r13, r11
+  mpy.rs l0 r1, r1.h, r2.l | msu.s l2 r7, r14.l, r2.h | mac l3 r6, r3.l, r8.h | mpy.r l1 r4, r13.h, r4.l
+  yld p1, a0+r | qmac.rs g1, p7, r13.l
+  xld p6, a0+ | mov.s l1 r1, r7
+  qmpy g0, p2, r8.h
+  yld p6, a0+r
+  add l2 r10, r1, r15 | set xm1, 4 | add l3 r11, r3, r0 | xst r7, a3+m
+  yst r12, a2+m | xst r13, a1+ | qmsu.rs g2, p1, r13.h
+  xst r3, a0+r | qmsu g3, p4, r0.l
+  msu.r l2 r4, r15.h, r8.l
+  mov.rs l1 r5, r7 | mov.r l3 r10, r1 | yld p4, a3+m | xld p6, a0+r
+  shift.r l2 r14, r5, 19 | msu.r l0 r4, r8.l, r15.h
+  xld p3, a1+r | yst.h r11, a1+
+  yld p2, a1+ | xld p7, a1 | sub l3 r2, r5, r13 | add l1 r0, r3, r1 | sub l0 r9, r3, r14
+  xld p0, a0+r | yld p6, a0+m
+  xst.h r0, a1+r | add.r l3 r12, r2, r8 | mac l1 r3, r11.h, r15.l | mov.r l2 r10, r14
+  mpy l3 r0, r9.h, r7.h | msu l1 r11, r11.l, r11.h
+  yld p4, a0+r | nop
+  mac.r l0 r12, r7.l, r9.l | yld p4, a0+ | add.s l3 r4, r15, r14
+  xst.h r1, a2+m | yld p6, a2
+  xst.h r0, a0+ | qmsu g3, p7, r6.l | yld p2, a1+
+  yst r11, a3+
+  xld p5, a2 | shift l2 r1, r0, 16 | set ya2, 479
+  qmpy.s g1, p3, r7.h | yld p6, a1+r | xst r12, a1+r
+  xld p7, a1 | yld p4, a3+ | sub l1 r10, r10, r1 | shift.rs l3 r11, r10, -9 | nop
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt
+
+.section
+; random program 5, seed 2
+.start prog
+.out y, 0, 1024
+prog:
+  set xa0, 924 | set ya0, 625
+  set xm0, 44 | set ym0, -12
+  set xl0, 0 | set yl0, 0
+  set xb0, 0 | set yb0, 0
+  set xa1, 299 | set ya1, 2380
+  set xm1, 36 | set ym1, 39
+  set xl1, 0 | set yl1, 0
+  set xb1, 0 | set yb1, 0
+  set xb2, 266 | set yb2, 497
+  set xl2, 2 | set yl2, 1
+  set xa2, 2138 | set ya2, 3979
+  set xm2, -2 | set ym2, -3
+  set xb3, 212 | set yb3, 336
+  set xl3, 1 | set yl3, 1
+  set xa3, 1696 | set ya3, 2691
+  set xm3, 6 | set ym3, -7
+  yld p0, a3 | xst r2, a2+ | add l0 r15, r14, r10
+  xst.h r11, a1+m | mpy l2 r11, r10.l, r2.h
+  xst r4, a3
+  lcount 1, 0 | msu l2 r13, r13.l, r1.l | xld p3, a3+
+  loop 1, body1, end2
+  set xa0, 3139 | yst r12, a2+ | qmac.rs g3, p4, r14.h
+  add.rs l1 r13, r15, r1 | xld p2, a1+r | yld p7, a1+ | sub l3 r10, r4, r11 | mov l0 r9, r0
+  mpy.rs l1 r12, r2.l, r15.h | xld p2, a0 | msu.r l2 r6, r9.h, r1.l | yld p4, a1
+  msu l0 r15, r2.h, r3.h
+  xld p0, a1+ | mpy.r l0 r11, r5.l, r2.l | shift l3 r15, r6, -17 | add.s l2 r6, r0, r1
+  msu l1 r2, r12.h, r7.l
+  sub.rs l0 r5, r12, r10 | msu l2 r3, r6.h, r15.l | add.s l3 r14, r0, r13 | sub.s l1 r12, r9, r4
+  yld p5, a1+r | mpy.r l3 r5, r11.h, r10.h | mac l2 r9, r12.h, r1.l | msu.r l1 r12, r3.h, r4.l | nop
+  mpy l2 r3, r15.l, r13.h | mpy l1 r9, r3.h, r11.l | sub.s l0 r7, r9, r14 | yst r6, a2
+  add l0 r2, r10, r13 | xst.h r15, a1+ | mov l1 r11, r3 | set xm0, 35
+.line
+body1: set ym3, -2 | qmpy.s g1, p6, r4.h | yst.h r5, a2+
+end2: qmpy g1, p7, r6.h | xst r4, a3+ | yld p4, a3+m
+  lcount 0, 4 | xst.h r8, a1
+  loop 0, body3, end4
+  mac l1 r3, r9.h, r11.h | sub l0 r5, r6, r7 | yld p0, a0+ | xld p5, a2+m
+  mac.r l3 r9, r8.l, r8.l | yld p0, a0
+  mpy.s l3 r1, r14.l, r11.l | sub.rs l2 r7, r10, r5 | mac.r l1 r5, r3.h, r7.l
+  yst r4, a0+
+  xld p4, a1+m | sub.r l3 r2, r9, r0 | yld p2, a2+ | mov.rs l0 r15, r10 | add.s l2 r11, r9, r11
+  sub l1 r4, r6, r14 | msu.s l0 r10, r9.l, r12.l | yld p0, a3+m
+  mpy.s l2 r12, r6.l, r15.l | set ya3, 2693 | mpy.s l0 r8, r1.h, r11.h | mac.r l1 r9, r2.l, r2.l
+  xld p1, a2+
+  yst r12, a2+ | xld p7, a1+m | qmac g0, p7, r8.h
+  sub l0 r9, r10, r1 | set xa0, 1718 | mpy l3 r2, r2.h, r5.h | xst r7, a0+m | yld p2, a1+r
+  add l1 r14, r5, r1 | xld p3, a1+r | yld p1, a0+m | shift l2 r5, r9, -10 | shift l3 r1, r8, 13
+.line
+body3: shift l3 r7, r6, 14 | msu.rs l0 r0, r0.l, r0.l | yld p7, a2+m | xst r9, a3
+  yld p6, a2+ | sub.rs l3 r3, r12, r5
+end4: add.s l2 r13, r7, r8 | set ya3, 2692 | mpy l1 r7, r12.l, r5.h | mpy l3 r14, r8.h, r11.h
+  mac l3 r2, r11.l, r11.l | add l0 r12, r9, r15 | set ym0, 30 | yld p2, a0+m
+  msu.r l0 r11, r7.h, r11.h | xld p1, a2+ | sub.r l1 r12, r13, r11
+  xst r11, a2 | yld p3, a0+ | mpy l2 r5, r15.h, r6.h
+  xst r3, a0+m | yld p4, a1
+  mpy.r l3 r9, r7.h, r8.h | mac.rs l1 r14, r3.l, r15.h | yld p6, a2+m | mpy l0 r1, r8.h, r5.l
+  xld p2, a3+ | mpy.s l3 r6, r4.h, r3.h | yst r5, a2+m
+  mpy.r l2 r13, r2.l, r7.l | xst.h r3, a1+ | yld p1, a0+
+  set ya1, 429 | mov l0 r8, r10 | xld p2, a1+m
+  mpy l0 r11, r12.l, r11.h | xst r3, a3 | mpy.rs l2 r0, r5.l, r15.l | yst.h r1, a1+
+  xst.h r1, a2+m
+  yld p6, a3+m | set xa1, 610 | qmsu.s g2, p7, r14.h
+  lcount 0, 1 | mpy l2 r4, r3.h, r5.h | yld p5, a2
+  loop 0, body5, end6
+  shift l0 r7, r15, 13 | msu l1 r10, r14.l, r1.l | xld p1, a2 | sub l3 r11, r13, r5
+  mac l0 r7, r1.l, r3.l
+  xld p7, a0+m | yld p5, a3+m
+  yld p4, a3 | xst.h r6, a3 | nop | mac l1 r5, r15.h, r10.h | mov l3 r0, r2
+  qmac.rs g0, p7, r8.l
+  yld p1, a1
+  msu l1 r9, r8.l, r4.l | sub.r l0 r3, r3, r12 | sub.rs l2 r4, r9, r3 | mpy l3 r12, r5.l, r1.h
+  xld p4, a0 | yld p5, a1+m
+  set xa0, 872 | mov.r l3 r10, r0 | yld p6, a1
+  mac.rs l3 r5, r8.h, r0.h | mpy.rs l0 r0, r3.h, r0.l | xld p1, a2+m | yld p7, a3+ | mpy l1 r9, r3.l, r1.l
+  shift.r l3 r7, r6, -13 | xst.h r6, a2+ | msu l1 r13, r11.l, r3.l | add.rs l0 r11, r10, r2
+  yld p4, a1+m | add l3 r0, r0, r12
+  set xm1, -46 | xld p3, a1+m
+.line
+body5: sub l0 r10, r8, r3 | set xa3, 1696
+end6: xst.h r13, a3+m | mpy.s l3 r2, r8.l, r13.h | yld p5, a3 | add l2 r4, r7, r4
+  brnz r0, skip7
+  set ym2, 3 | yst r0, a0+ | xst r7, a0 | qmac g0, p7, r10.h
+skip7: yld p0, a2+m | mac l3 r12, r0.l, r7.h | set ym1, 21
+  mov l3 r5, r12 | yld p4, a1+ | br skip8
+  yld p0, a2 | qmsu.rs g2, p3, r12.l | xst r11, a1+
+skip8: qmac.r g1, p6, r4.h | xld p5, a1+m
+  lcount 0, 2
+  lcount 1, 1
+  loop 0, outer9, outer_end12
+  loop 1, inner10, outer_end12
+  mac l3 r3, r10.l, r13.l | shift l2 r8, r6, -12 | yld p0, a0 | shift l0 r9, r1, -12
+  add.s l0 r7, r0, r7 | yld p5, a0 | shift.r l2 r1, r3, -13 | xld p1, a1
+  sub.r l3 r3, r15, r5 | sub l1 r11, r7, r9 | sub l2 r4, r2, r14
+  yst r0, a2+m | qmpy.rs g1, p7, r2.l
+  yld p4, a0+m | qmsu.rs g3, p5, r10.h
+  sub.s l3 r13, r11, r8 | xld p3, a1+m | add.s l1 r5, r10, r11
+  xst r7, a2+m | yld p6, a3+
+  mpy l3 r5, r13.h, r1.h | mpy l0 r12, r11.h, r7.l | mov l2 r1, r1 | shift l1 r6, r12, -8
+  sub.rs l0 r13, r10, r12 | xld p4, a2+m | add.rs l3 r1, r0, r7 | mac.rs l2 r14, r15.l, r5.l
+  shift.s l2 r0, r13, 2 | mac l1 r12, r9.h, r11.h | mac l0 r5, r12.l, r6.h | msu.rs l3 r1, r13.h, r0.l
+  xld p5, a1 | yst.h r2, a3+
+.line
+outer9: yld p0, a1+ | xld p3, a1+r
+  qmpy g0, p4, r1.h
+.line
+inner10: yld p5, a2+ | mpy.rs l2 r4, r14.h, r8.l | xld p0, a1 | nop
+  mov l2 r12, r2 | xst.h r0, a1+r | yld p1, a3+m
+  msu l3 r0, r1.l, r0.l | mov l2 r10, r0
+outer_end12:
+  add.s l2 r2, r6, r1 | xld p7, a2+m | add.r l1 r3, r0, r3 | set xm2, 6
+  yst.h r2, a2+m | mac.s l0 r8, r10.l, r6.l | nop
+  xld p1, a1 | mov l3 r1, r7
+  mov.rs l3 r14, r3 | mov l0 r15, r11 | msu l1 r11, r11.l, r8.h | sub l2 r2, r4, r7
+  add l3 r5, r0, r13 | xst.h r5, a2+ | msu.rs l0 r9, r4.h, r0.l | yst r0, a2+ | sub l2 r8, r1, r5
+  qmsu g3, p7, r0.l
+  lcount 0, 1
+  lcount 1, 1
+  loop 0, outer13, outer_end16
+  loop 1, inner14, outer_end16
+  xld p1, a2 | mpy l0 r14, r1.h, r13.h | mpy l1 r5, r2.h, r1.h | yld p3, a0
+  qmac g0, p7, r2.l | set ym2, -7
+  mov l2 r6, r6 | mpy.r l1 r3, r13.h, r0.h | xst r4, a2
+  msu l2 r15, r15.h, r1.l
+  qmpy.s g1, p3, r14.h | xld p0, a3+
+  msu l2 r13, r14.h, r12.l | sub.r l1 r15, r4, r0 | add l0 r9, r15, r10 | sub l3 r1, r3, r2
+  yst r8, a2 | qmac.rs g1, p4, r8.l | xld p6, a1+
+  yst.h r15, a1
+  mov l2 r6, r3 | add l3 r4, r15, r13 | msu l0 r3, r13.l, r9.h | yld p6, a2+m
+  nop
+  yld p4, a3+m | xld p3, a1+m | qmpy.s g3, p4, r0.h
+  xst.h r9, a2+m | yld p5, a1
+  yld p5, a1+r | sub.r l0 r4, r5, r7 | xst.h r10, a2+
+  yld p4, a1 | xld p1, a3+m
+  xst r7, a2 | qmsu g2, p1, r0.l
+.line
+outer13: yld p3, a2 | xld p0, a1+
+  msu l0 r4, r12.h, r10.l | set ya0, 2754 | shift.s l3 r3, r15, -18 | xld p0, a1+r
+.line
+inner14: xld p4, a2+m
+  qmac g3, p1, r3.h | yld p2, a0 | xld p1, a1+r
+  yst.h r2, a2+ | qmac.s g0, p2, r5.h
+outer_end16:
+  mov.rs l3 r1, r5 | yld p5, a2+ | set xm1, -8 | xld p2, a3+m
+  sub l2 r8, r7, r14 | mac l1 r6, r0.l, r15.h | set xm2, 5 | brz r0, skip17
+  qmsu g2, p2, r15.h | xst.h r8, a3+
+  xld p7, a1+ | msu l0 r11, r5.l, r2.l
+  shift.rs l0 r15, r14, -4 | mov l3 r3, r8 | mac l1 r2, r1.h, r14.l | yld p6, a0+
+skip17: yst r4, a1+m | mac l2 r13, r13.h, r14.h | xld p7, a1+m
+  sub.rs l3 r3, r9, r8 | yld p3, a1+m | shift.s l2 r4, r13, -3 | xld p7, a3+m | brnz r0, skip18
+  msu l0 r5, r14.l, r0.l | shift l1 r11, r9, -13 | xst.h r9, a0+m | mpy.s l2 r9, r10.h, r10.h
+  xst r1, a0+ | yst.h r2, a0+m
+  nop
+  qmsu g0, p3, r4.l | xst r7, a3+
+skip18: nop
+  set xa0, 3840
+  set xm0, 2
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m
+  shift l0 r0, r0, -16 | shift l1 r1, r1, -16 | shift l2 r2, r2, -16 | shift l3 r3, r3, -16
+  shift l0 r4, r4, -16 | shift l1 r5, r5, -16 | shift l2 r6, r6, -16 | shift l3 r7, r7, -16
+  shift l0 r8, r8, -16 | shift l1 r9, r9, -16 | shift l2 r10, r10, -16 | shift l3 r11, r11, -16
+  shift l0 r12, r12, -16 | shift l1 r13, r13, -16 | shift l2 r14, r14, -16 | shift l3 r15, r15, -16
+  xst r0, a0+m
+  xst r1, a0+m
+  xst r2, a0+m
+  xst r3, a0+m
+  xst r4, a0+m
+  xst r5, a0+m
+  xst r6, a0+m
+  xst r7, a0+m
+  xst r8, a0+m
+  xst r9, a0+m
+  xst r10, a0+m
+  xst r11, a0+m
+  xst r12, a0+m
+  xst r13, a0+m
+  xst r14, a0+m
+  xst r15, a0+m | halt
