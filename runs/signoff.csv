@@ -1,18 +1,18 @@
 name,figure,value
 soapberry,bench_fir_cycles,4124
-soapberry,cell_area_um2,1.54715e+06
+soapberry,cell_area_um2,1.54456e+06
 soapberry,core_area_um2,4.69631e+06
 soapberry,die_area_um2,4.79435e+06
 soapberry,excepted_endpoints,22254
 soapberry,exceptions,12
-soapberry,hold_slack_ns,0.093047
+soapberry,hold_slack_ns,0.14295
 soapberry,max_delays_ns,7.69
 soapberry,period_ns,7.69
-soapberry,power_mw,106.491
-soapberry,setup_slack_ns,0.143335
+soapberry,power_mw,106.836
+soapberry,setup_slack_ns,0.157591
 soapberry,synth_cells,87416
 soapberry,timed_endpoints,56294
-soapberry,wire_length_um,1.01525e+07
+soapberry,wire_length_um,1.0037e+07
 soapberry_eco,bench_fir_cycles,4124
 soapberry_eco,cell_area_um2,1.54492e+06
 soapberry_eco,cells_changed,63
