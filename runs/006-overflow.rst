@@ -178,3 +178,91 @@ advance is about 0.16 ns smaller at the slow corner and still above its floor.
 The scan flush, reset from X and route check passed on f15, and the floorplan
 check passed 8 of 8 items. The f14 figures are those of its run record; its
 global routing report was read from a rebuild of commit a41a248.
+
+Experiments after f15
+---------------------
+
+Experiments x7 to x16 started from the synthesized netlist of f15 (commit
+c8843aa) with one change each, as below, and ran the flow at 4 threads through
+detailed routing. "First" is the overflow of the first global route, "after
+repair" that of the last incremental route after the repairs that follow it
+(f15 ends there with 10 tracks, not the 7 of its first route). Every run's
+detailed routing ended with 0 violations, and every router report said that
+all gcell edges over their adjusted capacity still had free tracks.
+
+.. list-table:: Global routing after f15, overflow in tracks
+   :header-rows: 1
+
+   * - run
+     - change against f15
+     - first
+     - after repair
+     - tightest area (um)
+   * - f15
+     - none
+     - 7
+     - 10
+     - (1728.0, 1080.0), Y stack northwest corner
+   * - x7
+     - TopMetal1 strap pitch 151.2 um (half the via stacks)
+     - 5
+     - 8
+     - (1728.0, 1080.0)
+   * - x8
+     - soft blockage over all of the core above the Y stack
+     - 7
+     - 4
+     - (705.6, 1080.0), X stack northeast corner
+   * - x9
+     - x7 and x8
+     - 6
+     - 4
+     - (878.4, 734.4)
+   * - x10
+     - placement aims at 90% routing demand (-routability_target_rc_metric 0.9)
+     - 14
+     - 13
+     - (1728.0, 763.2)
+   * - x11
+     - x9 and x10
+     - 15
+     - 14
+     - (720.0, 1080.0)
+   * - x12
+     - upper banks 7 rows higher, so their top edges meet the gcell grid 0.35 um above a line
+     - 17
+     - 12
+     - (748.8, 1108.8)
+   * - x13
+     - 30 um soft blockages round the top inner corner of each stack
+     - 16
+     - 11
+     - (1828.8, 748.8)
+   * - x14
+     - x7 and x13
+     - 8
+     - 9
+     - (1828.8, 734.4)
+   * - x15
+     - TopMetal1 straps moved 21.7 um east
+     - 7
+     - 27
+     - (1814.4, 1108.8)
+   * - x16
+     - TopMetal1 straps moved 11.7 um east, about 16 um from both inner stack edges
+     - 4
+     - 17
+     - (1742.4, 748.8)
+
+Each change was made against a cause read from the congestion report: the
+via stacks under the TopMetal1 straps (x7, x15, x16), the logic above the Y
+stack whose nets turn round its corner (x8), the placer's routing aim (x10),
+macro edges that cut a gcell row (x12, after the same effect on another kit),
+and cells at the stack corners (x13). None reached zero. The overflow moves
+between the inner edges and top corners of the two stacks (x = 698 to 706 um
+and 1,829 to 1,836 um, y = 735 to 1,137 um) and stays at 4 to 27 single-track
+excesses, with 4.3 to 12.9% of the die above 100%. The placement changes move
+it without lowering it, and the repairs after global routing add or remove a
+few tracks in every run. No change was taken into the flow, and f15 stays the
+base layout. The figures above were read from each run's global routing log;
+the runs' build folders are not kept.
