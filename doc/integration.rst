@@ -85,6 +85,9 @@ Placement
   TopMetal1. TopMetal2 over the block belongs to the chip.
 * Signal pins on the north and south edges are on Metal2, those on the west
   edge on Metal3.
+* The block's GDS has no metal fill. Sign-off checked it with the kit's main
+  DRC rules and without its density rules, so metal and active density over
+  the block are left to the chip's fill (run record 009-release).
 
 Power
 -----

@@ -98,3 +98,21 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 
      - see record
      - 
+   * - 006-overflow (x7 to x16)
+     - c8843aa
+     - detailed routing, ten global routing experiments
+     - not read
+     - not read
+     - not read
+     - 4 to 17 first, 4 to 27 after repair
+     - 0 in each
+     - 
+   * - 009-release
+     - 2c1424b
+     - release sign-off of both revisions, SIGNOFF PASS on each
+     - +0.158 base, +0.157 ECO (sign-off)
+     - 0
+     - +0.143 base, +0.123 ECO, fast (sign-off)
+     - 7 (10 after repair)
+     - clean (main rules)
+     - 111,391 base, 111,431 ECO instances
