@@ -520,18 +520,19 @@ into ``soapberry`` and reports every reset change that breaks the rule while
 ``scan_en`` and ``test_mode`` are high. In a short simulation of the RTL with
 both clocks at 40 ns it passed resets released at the falling edge, and it
 failed a release at a rising edge and one 3 ns before a rising edge. Verilator
-built the same run and failed the release at the rising edge as well. The
-following is not covered yet:
+built the same run and failed the release at the rising edge as well.
 
-* No bench of the project changes a reset in shift at 40 ns. The top-level
-  bench holds ``scan_en`` low, so the checker sees no reset change there (run
-  ``+test=reset_min``: 0 checked). The scan flush shifts at the functional
-  periods. Run on the final netlist with the checker compiled in, it passed
-  all eight chains, and the checker failed its one reset release, which comes
-  1.6 ns before a ``clk`` edge. The flush does not suffer from it, because it
-  compares only after each chain has filled, but it cannot stand in for the
-  test program, and the checker is not part of its run.
-* The rule is not yet stated in the integration notes, Clocks and resets.
+The checker is compiled into every gate-level run of the project (the scan
+flush and reset from X on the base and the ECO netlists). The scan flush
+releases the resets with both clocks stopped, so it meets the rule: in the
+release run (run record 009-release) the checker saw one reset change in shift
+and no violation on each netlist; in reset from X it saw no reset change while
+``scan_en`` and ``test_mode`` were high (0 checked). An earlier flush released a reset 1.6 ns before a
+``clk`` edge, and the checker failed it. The rule is stated for the chip in the
+integration notes, Clocks and resets. What is not covered: no bench of the
+project runs a test program that shifts at 40 ns with resets changing between
+patterns, so the rule rests on the chip's test program, and the checker sees
+only the flush's one release.
 
 Crossing exceptions
 ~~~~~~~~~~~~~~~~~~~
