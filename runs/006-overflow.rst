@@ -182,7 +182,7 @@ global routing report was read from a rebuild of commit a41a248.
 Experiments after f15
 ---------------------
 
-Experiments x7 to x16 started from the synthesized netlist of f15 (commit
+Experiments x7 to x17 started from the synthesized netlist of f15 (commit
 c8843aa) with one change each, as below, and ran the flow at 4 threads through
 detailed routing. "First" is the overflow of the first global route, "after
 repair" that of the last incremental route after the repairs that follow it
@@ -253,14 +253,22 @@ all gcell edges over their adjusted capacity still had free tracks.
      - 4
      - 17
      - (1742.4, 748.8)
+   * - x17
+     - Metal1-to-TopMetal1 via stacks at most two cuts wide (``-max_columns 2``)
+     - 3
+     - 10
+     - (1728.0, 1080.0)
 
 Each change was made against a cause read from the congestion report: the
-via stacks under the TopMetal1 straps (x7, x15, x16), the logic above the Y
+via stacks under the TopMetal1 straps (x7, x15, x16, x17; a stack's landing
+pads on Metal2 and Metal4 are as wide as the 2.2 um strap and take about a
+third of the vertical tracks of its gcell column, and x17 gave back 3.5% of the
+vertical capacity of the die), the logic above the Y
 stack whose nets turn round its corner (x8), the placer's routing aim (x10),
 macro edges that cut a gcell row (x12, after the same effect on another kit),
 and cells at the stack corners (x13). None reached zero. The overflow moves
 between the inner edges and top corners of the two stacks (x = 698 to 706 um
-and 1,829 to 1,836 um, y = 735 to 1,137 um) and stays at 4 to 27 single-track
+and 1,829 to 1,836 um, y = 735 to 1,137 um) and stays at 3 to 27 single-track
 excesses, with 4.3 to 12.9% of the die above 100%. The placement changes move
 it without lowering it, and the repairs after global routing add or remove a
 few tracks in every run. No change was taken into the flow, and f15 stays the

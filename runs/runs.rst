@@ -98,13 +98,13 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 
      - see record
      - 
-   * - 006-overflow (x7 to x16)
+   * - 006-overflow (x7 to x17)
      - c8843aa
-     - detailed routing, ten global routing experiments
+     - detailed routing, eleven global routing experiments
      - not read
      - not read
      - not read
-     - 4 to 17 first, 4 to 27 after repair
+     - 3 to 17 first, 4 to 27 after repair
      - 0 in each
      - 
    * - 009-release
