@@ -81,8 +81,9 @@ Placement
 * Sample pins are on the west edge, result pins and ``done`` on the south
   edge, clocks, resets and test pins on the north edge. The east edge has no
   pins, so the two copies can sit side by side with their east edges facing.
-* The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
-  TopMetal1. TopMetal2 over the block belongs to the chip.
+* The block routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
+  TopMetal1 straps and Metal5 straps over the SRAMs only. TopMetal2 over the
+  block belongs to the chip.
 * Signal pins on the north and south edges are on Metal2, those on the west
   edge on Metal3.
 * The block's GDS has no metal fill. Sign-off checked it with the kit's main
@@ -92,7 +93,10 @@ Placement
 Power
 -----
 
-The block's ``VDD`` and ``VSS`` pins are TopMetal1 straps. The chip's
+The block's ``VDD`` and ``VSS`` pins are TopMetal1 straps, 2.2 um wide at a
+75.6 um pitch per pair, joined to the Metal1 rails by via stacks at most two
+cuts wide. Inside a zone at each data memory stack's inner top corner the rails
+have no via stack and are fed along Metal1 from outside it. The chip's
 TopMetal2 straps cross them and connect with vias at every crossing. The
 block's static IR drop is analysed with feed points at those crossings,
 with the chip's straps at a 100 um pitch in each direction, and is held to 3%

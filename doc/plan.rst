@@ -590,9 +590,13 @@ frozen RTL:
   placed there by global placement (a soft blockage over the rest of the
   channel). Buffers and tie cells for the macro pins may still be placed in it.
   Banks sit about 20 um apart back to back.
-* The core between the top of the Y stack and the keep-out opens only to the
-  west. It takes a soft blockage, so that no lane is placed in that dead end
-  and routed round the stack's northwest corner.
+* The core above the Y stack, up to the keep-out's height, opens only to the
+  west and north. It takes a soft blockage over the stack's whole width, so that
+  no lane is placed in that dead end and routed round the stack's northwest
+  corner.
+* The bank channels also open toward the die edge, where only the 10 um core
+  margin is left. Global routing takes no vertical track in the margin beside
+  each stack, so nets reach a channel from the core side.
 * Global placement aims at a density of 0.70, a few points above the
   utilization, so the datapath spreads to the free edges of the core.
 * Program memory is a row of four single-port macros along the north edge
@@ -616,9 +620,13 @@ bank channels over those blockages toward the 14-read-port register file.
 Power grid
 ----------
 
-Metal1 follow-pins, Metal5 straps and TopMetal1 straps, with a Metal5 macro
-grid that crosses each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``). The block's supply pins are on TopMetal1, and TopMetal2 is left to
+Metal1 follow-pins and TopMetal1 straps, joined by via stacks at most two
+cuts wide, with a Metal5 macro grid that crosses each SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The core has no Metal5 straps, and a
+zone at each data memory stack's inner top corner has no via stacks from the
+rails, since their blockages on Metal2 to Metal5 overflowed global routing
+there (run record 006-overflow). Metal4 tracks lie at the layer's least pitch
+of 0.42 um, the other signal layers at the cell pitch. The block's supply pins are on TopMetal1, and TopMetal2 is left to
 the chip. Static IR drop is analysed with the grid fed where the chip's
 TopMetal2 straps would cross the TopMetal1 pins, at the pitch stated in the
 integration notes, and must stay within 3% per rail. The chip's own grid takes

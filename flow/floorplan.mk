@@ -30,6 +30,14 @@ export MAX_ROUTING_LAYER = Metal5
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# No via stacks from the rails to TopMetal1 inside a zone at each data memory stack's
+# inner top corner (flow/pdn_trim.tcl). The zones hold every tightest global routing
+# area that runs f15 and x7 to x17 reported.
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
+export PDN_TRIM_INNER_UM = 334
+export PDN_TRIM_OUTER_UM = 116
+export PDN_TRIM_BELOW_UM = 404
+export PDN_TRIM_ABOVE_UM = 196
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -217,15 +217,19 @@ foreach layer [$tech getLayers] {
 }
 
 # DEAD-END CORNER
-# Below the keep-out and above the Y memory stack, the core opens only to the west. The
-# placer put part of a lane there, and its buses to the other lanes and the register file
-# then crowded the stack's northwest corner. A soft blockage keeps global placement out.
+# Above the Y memory stack the core is closed to the south by the stack and to the east
+# by the keep-out and the die edge. The placer put part of a lane there, and its buses to
+# the other lanes and the register file then crowded the stack's northwest corner. A soft
+# blockage over the whole width of the stack, from the bank gap above it to the keep-out's
+# height, keeps global placement out.
 set ymem_top 0
+set ymem_left [um $core_urx]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && [string match *ymem* [$inst getName]]} {
     set ymem_top [expr {max($ymem_top, [[$inst getBBox] yMax])}]
+    set ymem_left [expr {min($ymem_left, [[$inst getBBox] xMin])}]
   }
 }
-set corner [odb::dbBlockage_create $block [um [lindex $keepout_box 0]] [expr {$ymem_top + [um $bank_gap]}] \
+set corner [odb::dbBlockage_create $block $ymem_left [expr {$ymem_top + [um $bank_gap]}] \
   [um $core_urx] [um [lindex $keepout_box 1]]]
 $corner setSoft

@@ -13,11 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-# Metal5 straps run along the middle of a row. Wider than 1.2 um they come too close to
-# the via stacks that join the Metal1 rails to TopMetal1, and those stacks are dropped.
-add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 75.6 -offset 1.29
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# The rails join the TopMetal1 straps through via stacks at most two cuts wide. A stack
+# as wide as the 2.2 um strap took about five Metal2 and five Metal4 tracks from its
+# gcell column, and global routing overflowed beside the straps. The core has no Metal5
+# straps: they joined only the TopMetal1 straps to each other and took 4% of Metal5's
+# tracks. With both, static IR drop was 0.111% of the supply against a limit of 3%.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRID
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 stripes. Metal5 straps cross

@@ -274,3 +274,134 @@ it without lowering it, and the repairs after global routing add or remove a
 few tracks in every run. No change was taken into the flow, and f15 stays the
 base layout. The figures above were read from each run's global routing log;
 the runs' build folders are not kept.
+
+Zero overflow: experiments x18 to x25 and run f16
+-------------------------------------------------
+
+Reading the logs of f15 again showed where the last tracks go. The first
+global route of f15 ran short on the cell pitch's Metal4 tracks and finished
+only with closer Metal4 wires, which the router takes as a last resort; the
+gcell edges over capacity all lie in the row just below the tops of the two
+memory stacks (y = 1,094 to 1,109 um), which every bus between the lanes
+above the stacks and the logic between them crosses; and each such edge sits
+beside a TopMetal1 strap, in the core margin beside a stack, or at a stack's
+inner top corner. The nets through them run from the Y upper bank's channel
+and the logic west of the Y stack to the lanes and register file entries
+that global placement put over the Y stack, and from registers above each
+stack down the 10 um core margin into the outer end of a bank channel.
+
+Runs named x18 with a letter, and x19s, ran the global routing step alone on
+a copy of an earlier run's clock-tree database, with the change made in the
+step before routing; x19 to x25 ran the whole flow. All used 4 threads.
+"After repair" is the last incremental route after the repairs, "full
+reroute" an added global route of all nets after them, which the flow now ends
+with.
+
+.. list-table:: Global routing, overflow in tracks
+   :header-rows: 1
+
+   * - run
+     - change against f15
+     - first route
+     - after repair
+     - full reroute
+   * - x18
+     - none: f15's placement and clock tree, global routing step alone
+     - 7
+     - 10
+     - 
+   * - x18A
+     - x18, no Metal5 straps in the core grid
+     - 9
+     - 13
+     - 
+   * - x18B
+     - x18A, rail via stacks at most two cuts wide
+     - 1
+     - 1
+     - 3
+   * - x18C, x18D
+     - x18A or x18B, TopMetal1 strap pitch 151.2 um
+     - 3, 4
+     - 5, 5
+     - 
+   * - x18H
+     - x18, rail via stacks at most two cuts wide
+     - 7
+     - 12
+     - 
+   * - x18I
+     - x18A, rail via stacks one cut wide
+     - 0
+     - 10
+     - 3
+   * - x18L, x18M, x18N
+     - x18B or x18I with the stack's vias on the tracks, or its metal at least width
+     - 4, 2, 4
+     - 1, 4, 6
+     - 2, 3, 3
+   * - x18O, x18P
+     - x18B, no rail via stacks in a zone at each stack's inner top corner
+       (small, large)
+     - 1, 0
+     - 2, 5
+     - 0, 2
+   * - x18E, x18F, x18G
+     - x18, x18A or x18B with Metal4 tracks at 0.42 um, laid after placement
+     - 9, 6, 1
+     - stopped: gcell edges short of tracks at the X channel's west end
+     - 
+   * - x19
+     - x18P as a flow change, whole flow
+     - 3
+     - 2
+     - 2 (core margin beside both stacks, at their tops)
+   * - x20
+     - x19, soft blockage over the whole width of the core above the Y stack
+     - 1
+     - 8
+     - 1 (margin beside the X stack)
+   * - x21, x22
+     - x19 or x20 with a 20 um core margin
+     - 7, 5
+     - 2, 5
+     - 3, 6
+   * - x19s
+     - x19's placement, no vertical global routing in the margin beside
+       the stacks
+     - 2
+     - 2
+     - 1 (Y stack's inner top corner)
+   * - x23
+     - x20 and x19s
+     - 4
+     - 5
+     - 3
+   * - x24
+     - x19s with Metal4 tracks at 0.42 um from the floorplan on
+     - 3
+     - 2
+     - 2
+   * - x25 (f16)
+     - x20, x19s and Metal4 tracks at 0.42 um from the floorplan on
+     - 0
+     - 0
+     - 0
+
+Each change answers one of those causes: the rail via stacks under the
+TopMetal1 straps take Metal2 to Metal5 tracks in the strap's gcell column
+(narrower stacks, none at the stack corners, no Metal5 straps in the core),
+the lanes placed over the Y stack route round its corner (the blockage over
+the core above it), nets come down the core margin into a channel's outer end
+(no vertical global routing there), the crossing over the stack tops is short
+of vertical tracks (Metal4 at its least pitch), and incremental routing after
+the repairs leaves overflow that a route of all nets removes. No single change
+reached zero, and x21 and x22 show that a wider margin only packed the core
+tighter (16 to 21% of the die above 100% of what detailed routing can fill,
+against about 10%). Run x25 reached zero in every global route of the step:
+the first, each incremental one after the repairs, the full reroute and the
+last incremental one after the antenna diodes. Its detailed routing ended with
+0 violations.
+
+The flow takes all of x25 as run f16 (its commit is in runs.rst). The static IR drop of
+the thinner grid is in the sign-off record of f16.
