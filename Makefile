@@ -20,6 +20,7 @@ include tools/tools.mk
 include tools/gatesims.mk
 include tools/equiv.mk
 include tools/rtlsims.mk
+include tools/overflow.mk
 include eco/eco.mk
 
 # STAGES
@@ -152,10 +153,12 @@ image-place: place
 	  openroad -no_init scripts/layout_image.tcl
 
 # Placed cells, estimated congestion and the global router's overflow gcells around the
-# area CONGESTION_AREA (x1 y1 x2 y2 in um).
+# area CONGESTION_AREA (x1 y1 x2 y2 in um). The router writes its congestion report only
+# when the first route ends with overflow, so without one no gcell is marked.
 CONGESTION_AREA ?= 1400 450 2530 1550
+CONGESTION_REPORT = $(FLOW_BUILD)/reports/ihp-sg13g2/$(TOP)/base/congestion.rpt
 image-congestion: place
-	IMAGE_DEF=$(PLACED_DEF) IMAGE_CONGESTION=$(FLOW_BUILD)/reports/ihp-sg13g2/$(TOP)/base/congestion.rpt \
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_CONGESTION=$$([ -f $(CONGESTION_REPORT) ] && echo $(CONGESTION_REPORT)) \
 	  IMAGE_AREA="$(CONGESTION_AREA)" IMAGE_PNG=$(PROJECT)/$(FLOW_BUILD)/$(TOP)_congestion.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init scripts/congestion_image.tcl
 
@@ -207,7 +210,8 @@ ir-sources: final
 	python3 scripts/ir_sources.py $(FINAL_DEF) signoff/soapberry.toml
 
 own-checks: final
-	$(MAKE) --no-print-directory check final-timing route-check route-check-broken hold-share gatesims equiv equiv-bad fetch-idle \
+	$(MAKE) --no-print-directory check final-timing route-check route-check-broken overflow-check overflow-check-broken \
+	  hold-share gatesims equiv equiv-bad fetch-idle \
 	  proofs proofs-broken
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_PARASITICS=extracted
 
@@ -227,7 +231,7 @@ include proofs/proofs.mk
 # Lock, design, bench, coverage, mutants and the planted faults by sign-off; the fetch
 # check on the RTL and the reset release proof with its twin; the full-size flow through
 # detailed routing and the final timing; the floorplan and scan check; unrouted nets
-# and loose supply pins; scan flush, reset
+# and loose supply pins; zero global routing overflow, with its twin; scan flush, reset
 # from X and equivalence of the routed netlist, each with its twin on a faulty copy; the
 # ECO stage with its final timing, change count and equivalence proof;
 # sign-off's early run on the placed DEF; and the slack of both revisions and the
@@ -238,11 +242,12 @@ ci:
 	signoff run signoff/soapberry.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_bench
 	$(MAKE) --no-print-directory fetch-idle proofs proofs-broken
 	$(MAKE) --no-print-directory final final-timing check route-check route-check-broken
+	$(MAKE) --no-print-directory overflow-check overflow-check-broken
 	$(MAKE) --no-print-directory gatesims equiv equiv-bad
 	$(MAKE) --no-print-directory eco eco-timing eco-count eco-count-broken eco-equiv
 	signoff run signoff/soapberry.toml --early $(PLACED_DEF) --out build/signoff/ci_early
 	python3 scripts/pending_check.py --eco
-	@echo "CI: 11 passed, 0 failed"
+	@echo "CI: 12 passed, 0 failed"
 
 
 include views/views.mk
