@@ -45,9 +45,17 @@ run-eco: eco-constraints
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_START_DB)
 	cp $(FINAL_DEF) $(ECO_START_DEF)
-	ECO_START=$(ECO_START_DB) ECO_SDC=$(ECO_CONSTRAINTS)/soapberry.sdc ECO_OUT=$(ECO_RESULTS) \
+# The script runs twice. A buffer that the first round adds is placed by estimated wire,
+# and on layout f16 one net into the X stack's upper channel was then routed round by the
+# channel's inner end to 0.80 ns of slew. The second round starts from the first one's
+# routed database and repairs what its extraction still shows.
+	mkdir -p $(ECO_RESULTS)/first
+	ECO_START=$(ECO_START_DB) ECO_SDC=$(ECO_CONSTRAINTS)/soapberry.sdc ECO_OUT=$(ECO_RESULTS)/first \
+	  $(LAYOUT_TCL) eco/eco.tcl > $(ECO)/eco_first.log 2>&1 || { tail -20 $(ECO)/eco_first.log; exit 1; }
+	grep -E "^frozen|^changed cells|violations = " $(ECO)/eco_first.log | tail -4
+	ECO_START=$(ECO_RESULTS)/first/6_final.odb ECO_SDC=$(ECO_CONSTRAINTS)/soapberry.sdc ECO_OUT=$(ECO_RESULTS) \
 	  $(LAYOUT_TCL) eco/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
-	rm -f $(ECO_RESULTS)/base*.spef
+	rm -rf $(ECO_RESULTS)/base*.spef $(ECO_RESULTS)/first
 	grep -E "^frozen|^changed cells|violations = " $(ECO)/eco.log | tail -4
 	mkdir -p $(ECO)/flow/logs/ihp-sg13g2/$(TOP)/eco
 	$(LAYOUT_MAKE) WORK_HOME=$(PROJECT)/$(ECO)/flow FLOW_VARIANT=eco do-gds > $(ECO)/gds.log 2>&1 \
