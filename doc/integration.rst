@@ -69,8 +69,8 @@ arrival, and that register differs by corner, so the SDC comes for each mode
 and corner. The timing model keeps no derate, so its early and late
 clock-to-output times differ by at most 3 ps, and it leaves out the
 exceptions between the two clocks. Timing the views in OpenSTA with each
-mode's SDC and each corner's SPEF gave the block's own worst slack within 3 ps
-on the base layout (run f15).
+mode's SDC and each corner's SPEF gave the block's own worst slack within 2 ps
+on the base layout (run f16).
 
 Placement
 ---------
@@ -151,7 +151,7 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay from the clock port to the register clock pins, with
-extracted parasitics, on the base layout (run f15, ``make views-clocks``):
+extracted parasitics, on the base layout (run f16, ``make views-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -165,36 +165,36 @@ extracted parasitics, on the base layout (run f15, ``make views-clocks``):
    * - ``clk``
      - slow
      - 8,341
-     - 2.323 ns
-     - 2.234 to 2.415 ns
-     - 1.025 ns (at least 0.8)
+     - 2.326 ns
+     - 2.224 to 2.466 ns
+     - 1.211 ns (at least 0.8)
    * - ``clk``
      - fast
      - 8,341
-     - 1.019 ns
-     - 0.981 to 1.067 ns
-     - 0.449 ns (at least 0.35)
+     - 1.002 ns
+     - 0.967 to 1.050 ns
+     - 0.480 ns (at least 0.35)
    * - ``fe_clk``
      - slow
      - 796
-     - 1.447 ns
-     - 1.427 to 1.469 ns
+     - 1.457 ns
+     - 1.436 to 1.477 ns
      -
    * - ``fe_clk``
      - fast
      - 796
-     - 0.655 ns
-     - 0.642 to 0.668 ns
+     - 0.638 ns
+     - 0.624 to 0.655 ns
      -
 
 The chip's own clock tree should allow for this insertion at the block's
-clock pins. The port registers lie within 0.085 ns (slow) and 0.047 ns (fast)
+clock pins. The port registers lie within 0.056 ns (slow) and 0.027 ns (fast)
 of the mean arrival.
 
 Port timing
 -----------
 
-From the base layout's timing models (run f15), at 0.1 ns transition on clock
+From the base layout's timing models (run f16), at 0.1 ns transition on clock
 and data and the SDC's loads on the outputs, relative to the clock at the
 block's pin:
 
@@ -207,24 +207,24 @@ block's pin:
      - fast corner
    * - ``sample_data``, ``sample_valid`` setup, hold
      - ``fe_clk``
-     - at most -0.216 ns and 0.997 ns
-     - at most -0.210 ns and 0.466 ns
+     - at most -0.271 ns and 0.909 ns
+     - at most -0.167 ns and 0.439 ns
    * - ``result_ready`` setup, hold
      - ``clk``
-     - 0.445 ns, 1.523 ns
-     - 0.098 ns, 0.708 ns
+     - 0.294 ns, 1.488 ns
+     - 0.056 ns, 0.666 ns
    * - ``result_data``, ``result_valid`` clock to output
      - ``clk``
-     - 2.866 to 3.391 ns
-     - 1.256 to 1.441 ns
+     - 2.921 to 3.272 ns
+     - 1.250 to 1.365 ns
    * - ``done`` clock to output
      - ``clk``
-     - 3.265 ns
-     - 1.397 ns
+     - 3.258 ns
+     - 1.377 ns
    * - ``sample_ready`` clock to output
      - ``fe_clk``
-     - 3.109 ns
-     - 1.261 ns
+     - 2.549 ns
+     - 1.074 ns
 
 Reset sequence
 --------------

@@ -131,3 +131,61 @@ twelve bench runs on a copy of the RTL with the mutation gave the same logs as
 the unchanged RTL and, for the loops test, the same waveform dump byte for
 byte, while the bench cleared an active loop three times. The survivor stays
 listed with this reason.
+
+ECO revision, run e7
+--------------------
+
+Against the ECO's constraints, the routed base f16 has 27 pins on 12 nets
+over 0.8 ns at the slow corner in each mode (21 pins on 9 long wires, 6 on 3
+other nets, the worst at 1.032 ns) and no hold miss with 60 ps of
+uncertainty (``make eco-measure``). The ECO script as it stood for f15 (run
+e6) left one pin in sign-off at 0.803 ns in both modes: a buffer that the
+repair had added, whose input net from above the X stack to the stack's upper
+channel was routed round by the channel's inner end, 1,644 um of wire for
+320 um between its pins. Neither 10% of the slew limit in hand nor leaving
+out the margin strips changed that (0.806 and 0.804 ns). The ECO stage now
+runs its script twice (commit cea0bad), the second round from the first
+one's routed database, which it extracts before it repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells changed
+     - nets routed again
+     - detailed routing violations
+   * - first
+     - 36
+     - 67
+     - 0
+   * - second
+     - 4
+     - 5
+     - 0
+
+The change count against the base is 39 of 110,700 instances (0.04%): 25
+added, 14 resized, 0 moved, no frozen cell or clock net changed. No hold
+buffer was needed, so the hold buffers stay at 0.164% of standard-cell area.
+In the flow, setup is +0.242 ns and hold +0.122 ns at the fast corner in
+both modes.
+
+The record run of ``signoff/soapberry_eco.toml`` (every check but DRC and
+LVS, ``--record``) passed 28 checks, ``electrical`` with 19 of 19 items and
+``frozen`` with 6 of 6::
+
+  figures: bench_fir_cycles=4124 synth_cells=87416 die_area_um2=4.7944e+06 core_area_um2=4.6963e+06
+    cell_area_um2=1.5464e+06 wire_length_um=9.4932e+06 power_mw=106.11 period_ns=7.69
+    setup_slack_ns=0.31923 hold_slack_ns=0.12262 timed_endpoints=56294 exceptions=12
+    excepted_endpoints=22254 max_delays_ns=7.69 cells_changed=41
+  SIGNOFF PARTIAL soapberry_eco (not signed off): 28 passed; not applicable: faults, record; not run: drc, lvs, rebuilt, levels
+
+Sign-off counts 41 changed cells where the project's count gives 39.
+
+Not run or not checked
+----------------------
+
+* DRC and LVS were left to the release run (``runs/011-release.rst``).
+* The kit's extra DRC rules have not been run on f16 or e7.
+* The clock report (tree and SRAM clock advance), the hold buffer count and
+  the floorplan check in the table above were read from the reports of x25,
+  whose routed netlist equals f16's; the release run repeats them.
