@@ -119,3 +119,22 @@ Not run or not checked
 * Global routing overflow is not a sign-off check; the base still ends global
   routing with 7 tracks (10 after the repairs that follow), all with free
   tracks (006-overflow).
+
+The kit's extra DRC rules, after the release
+--------------------------------------------
+
+A later run of sign-off's DRC alone, without ``--release``, on the release's
+base layout (``signoff run signoff/soapberry.toml --only drc`` in the release
+clone of commit 2c1424b, GDS SHA-256 0c930f0f) ran the kit's extra rules as
+well::
+
+  PASS  drc          3 of 3 items passed, 16544 s
+          note: density was not checked
+  SIGNOFF PARTIAL soapberry (not signed off): 1 passed; not run: ...
+
+It ran 862 KLayout rules with 0 violations. Its two longest parts took
+10,784 s and 15,762 s, each on one core. The same run on the ECO revision,
+started the same way at 14:31 in that clone, had passed every part but the
+longest (``extra4.drc``) when this was written, with 0 violations in each; that
+part had run for five hours on one core and had not ended. No verdict came
+from it.

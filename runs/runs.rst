@@ -116,3 +116,31 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 7 (10 after repair)
      - clean (main rules)
      - 111,391 base, 111,431 ECO instances
+   * - 006-overflow (x18 to x25)
+     - 66eb480, dca8889
+     - global routing alone (x18 with a letter, x19s), detailed routing (x19
+       to x25)
+     - +0.242 (x25, flow)
+     - 0
+     - +0.142 fast (x25, flow)
+     - 0 to 13 first, 0 to 8 after repair; 0 in every route of x25
+     - 0 in each routed run
+     - 
+   * - 010-f16
+     - dca8889, cea0bad
+     - layout f16 and ECO run e7, sign-off without DRC and LVS
+     - +0.242 (flow), +0.319 (sign-off)
+     - 0
+     - +0.142 fast (flow), +0.143 fast (sign-off)
+     - 0
+     - 0 router violations
+     - 1.546 mm2 cells, 110,676 base, 110,701 ECO instances
+   * - 011-release
+     - 4c10dc4
+     - release sign-off of both revisions
+     - +0.319 base, +0.319 ECO (sign-off)
+     - 0
+     - +0.143 base, +0.123 ECO, fast (sign-off)
+     - 0
+     - clean (main rules)
+     - 110,676 base, 110,701 ECO instances
