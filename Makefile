@@ -22,6 +22,7 @@ include tools/equiv.mk
 include tools/rtlsims.mk
 include tools/overflow.mk
 include eco/eco.mk
+include eco/fix/fix.mk
 
 # STAGES
 # A stage runs again only when the content of its inputs changed. Its stamp holds the
