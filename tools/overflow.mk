@@ -1,20 +1,33 @@
 # GLOBAL ROUTING OVERFLOW
 # Every global route of the router's global routing step ends with zero overflow
-# (tools/overflow_check.py reads its log). The twin passes only when the check fails on
-# two faulty copies of the log: one with an incremental route left over capacity, one
-# whose last full route ends with an overflow of 1.
+# (tools/overflow_check.py reads its log). The twin plants each fault in a copy of the log
+# and passes only when the check fails on it with the fault's own FAIL line, which the
+# unchanged log does not give: a final overflow of 1 in the last full route (total), an
+# incremental route left over capacity (incremental), an overflow line that cannot be
+# read (mangled) and an overflow message of a code that the check does not know (unknown).
 GRT_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log
+OVERFLOW_BROKEN ?= $(FLOW_BUILD)/overflow_broken
+OVERFLOW_FAULTS = total incremental mangled unknown
 
 .PHONY: overflow-check overflow-check-broken
 overflow-check: route
 	python3 tools/overflow_check.py $(GRT_LOG)
 
 overflow-check-broken: route
-	python3 tools/overflow_check.py $(GRT_LOG) --fault incremental $(FLOW_BUILD)/grt_broken_incremental.log
-	python3 tools/overflow_check.py $(GRT_LOG) --fault total $(FLOW_BUILD)/grt_broken_total.log
-	@for fault in incremental total; do \
-	  if python3 tools/overflow_check.py $(FLOW_BUILD)/grt_broken_$$fault.log > $(FLOW_BUILD)/grt_broken_$$fault.txt; then \
-	    cat $(FLOW_BUILD)/grt_broken_$$fault.txt; echo "overflow-check-broken: FAIL, the check passed the $$fault fault"; exit 1; \
-	  fi; grep "^FAIL" $(FLOW_BUILD)/grt_broken_$$fault.txt; \
-	done
-	@echo "overflow-check-broken: PASS, the check fails on both faulty logs"
+	@mkdir -p $(OVERFLOW_BROKEN)
+	@python3 tools/overflow_check.py $(GRT_LOG) > $(OVERFLOW_BROKEN)/unchanged.txt; \
+	grep -q "^overflow check: " $(OVERFLOW_BROKEN)/unchanged.txt \
+	  || { cat $(OVERFLOW_BROKEN)/unchanged.txt; echo "overflow-check-broken: FAIL, the check gave no verdict on the unchanged log"; exit 1; }; \
+	status=0; \
+	for fault in $(OVERFLOW_FAULTS); do \
+	  expected=$$(python3 tools/overflow_check.py $(GRT_LOG) --fault $$fault $(OVERFLOW_BROKEN)/$$fault.log) || exit 1; \
+	  if python3 tools/overflow_check.py $(OVERFLOW_BROKEN)/$$fault.log > $(OVERFLOW_BROKEN)/$$fault.txt; then \
+	    cat $(OVERFLOW_BROKEN)/$$fault.txt; echo "overflow-check-broken: FAIL, the check passed the $$fault fault"; status=1; \
+	  elif grep -qF "$$expected" $(OVERFLOW_BROKEN)/unchanged.txt || ! grep -qF "$$expected" $(OVERFLOW_BROKEN)/$$fault.txt; then \
+	    cat $(OVERFLOW_BROKEN)/$$fault.txt; echo "overflow-check-broken: FAIL, the $$fault fault did not fail with \"$$expected\""; status=1; \
+	  else \
+	    echo "$$fault: $$(grep -F "$$expected" $(OVERFLOW_BROKEN)/$$fault.txt)"; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "overflow-check-broken: PASS, the check fails on each of the $(words $(OVERFLOW_FAULTS)) faulty logs for its own reason"; \
+	exit $$status
