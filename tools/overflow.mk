@@ -1,13 +1,17 @@
 # GLOBAL ROUTING OVERFLOW
 # Every global route of the router's global routing step ends with zero overflow
-# (tools/overflow_check.py reads its log). The twin plants each fault in a copy of the log
+# (tools/overflow_check.py reads its log). An incremental route that prints no figure
+# after its reroute passes is listed but not judged when a later route of all nets
+# replaces it. The twin plants each fault in a copy of the log
 # and passes only when the check fails on it with the fault's own FAIL line, which the
 # unchanged log does not give: a final overflow of 1 in the last full route (total), an
 # incremental route left over capacity (incremental), an overflow line that cannot be
-# read (mangled) and an overflow message of a code that the check does not know (unknown).
+# read (mangled), an overflow message of a code that the check does not know (unknown),
+# and an incremental route with overflow and no final figure that no full route follows
+# (unreplaced).
 GRT_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log
 OVERFLOW_BROKEN ?= $(FLOW_BUILD)/overflow_broken
-OVERFLOW_FAULTS = total incremental mangled unknown
+OVERFLOW_FAULTS = total incremental mangled unknown unreplaced
 
 .PHONY: overflow-check overflow-check-broken
 overflow-check: route

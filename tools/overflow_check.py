@@ -52,6 +52,14 @@ def plant_fault(text, kind):
     if kind == "unknown":
         lines.insert(first + 1, "[WARNING GRT-0760] Overflow left after the reroute passes: 3 tracks.")
         return lines, f"FAIL line {first + 2} reports overflow and cannot be read"
+    if kind == "unreplaced":
+        # The same incremental route again after the last full route, with no figure after it
+        count = len(starts) + 1
+        lines.append(lines[first])
+        lines.append("[INFO LPN-0001] global_route: wall 0.80 s, cpu 2.60 s, peak 1000 MB")
+        overflow = INCREMENTAL_START.search(lines[first]).group(2)
+        return lines, (f"FAIL incremental global route {count} starts with an overflow of {overflow} "
+                       "and the log gives no figure after its reroute passes")
     sys.exit(f"unknown fault {kind}")
 
 
@@ -154,7 +162,8 @@ while index < len(lines):
 
 # JUDGE EACH ROUTE
 # A route is judged by the figure it ends with. A route whose last figure is not zero and
-# that prints no figure after it has not shown that it ends clean, so it fails.
+# that prints no figure after it has not shown that it ends clean, so it fails, unless a
+# later full route replaces it.
 full_count = incremental_count = 0
 for route in routes:
     if route["kind"] == "full":
@@ -210,7 +219,12 @@ for route in routes:
                     failures.append(f"{name} ends with {tracks} tracks over the adjusted capacity on {edges} gcell edges")
         else:
             print("  final: the log prints no figure after the reroute passes")
-            if last_figure:
+            later = [other for other in routes if other["kind"] == "full" and other["line"] > route["line"]]
+            if last_figure and later:
+                # A later route of all nets replaces these routes whole, so what they
+                # ended with does not reach detailed routing. It stays unknown, not zero.
+                print(f"  not judged: the full route at line {later[0]['line']} routes every net again")
+            elif last_figure:
                 failures.append(f"{name} starts with an overflow of {last_figure} and the log gives no figure after its reroute passes")
 
 if pending_in_memory:
