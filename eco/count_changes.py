@@ -34,31 +34,40 @@ def read_def(path):
         sys.exit(f"count_changes: {path} declares {section.group(1)} components and holds {len(cells)}")
 
     clock_nets = {}
+    wires = {}
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not nets:
         sys.exit(f"count_changes: no NETS in {path}")
     for statement in nets.group(1).split(";"):
-        if "+ USE CLOCK" not in statement:
+        statement = statement.strip()
+        if not statement:
             continue
         name = statement.split()[1]
+        routed = statement.find("+ ROUTED")
+        wires[name] = statement[routed:] if routed >= 0 else ""
+        if "+ USE CLOCK" not in statement:
+            continue
         pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
         clock_nets[name] = frozenset(pins)
-    return cells, clock_nets
+    return cells, clock_nets, wires
 
 
 def count(args):
-    base, base_clocks = read_def(args.base)
-    eco, eco_clocks = read_def(args.eco)
+    base, base_clocks, base_wires = read_def(args.base)
+    eco, eco_clocks, eco_wires = read_def(args.eco)
     base = {name: cell for name, cell in base.items() if not FILL.match(cell[0])}
     eco = {name: cell for name, cell in eco.items() if not FILL.match(cell[0])}
     if not base_clocks:
         sys.exit(f"count_changes: no clock net in {args.base}")
 
+    # A cell that is resized and also shifted counts as resized and as moved, as in the
+    # sign-off figures.
     added = sorted(set(eco) - set(base))
     removed = sorted(set(base) - set(eco))
     kept = set(base) & set(eco)
     resized = sorted(name for name in kept if base[name][0] != eco[name][0])
-    moved = sorted(name for name in kept if base[name][0] == eco[name][0] and base[name][1:] != eco[name][1:])
+    moved = sorted(name for name in kept if base[name][1:] != eco[name][1:])
+    rerouted = sorted(name for name, wire in eco_wires.items() if base_wires.get(name) != wire)
 
     # FROZEN OBJECTS
     # Macros, registers and every cell on a clock net keep master, place and orientation,
@@ -69,13 +78,23 @@ def count(args):
     frozen_changed = sorted(name for name in frozen if eco.get(name) != base[name])
     clocks_changed = sorted(net for net, pins in base_clocks.items() if eco_clocks.get(net) != pins)
 
+    # The sign-off goal counts added, resized and moved cells. The limit here takes removed
+    # cells in as well.
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(base)
     print(f"instances in the base, fill aside: {len(base)}")
-    print(f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
+    print(f"cells_added {len(added)}")
+    print(f"cells_removed {len(removed)}")
+    print(f"cells_resized {len(resized)}")
+    print(f"cells_moved {len(moved)}")
+    print(f"cells_changed {len(added) + len(resized) + len(moved)}")
+    print(f"nets_rerouted {len(rerouted)}")
     for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         if names:
             print(f"  first {title}: {' '.join(names[:5])}")
+    both = [name for name in moved if name in resized]
+    if both:
+        print(f"  resized and moved: {' '.join(both[:5])}")
     print(f"changed {changed} of {len(base)}, {share:.2f} % (limit {args.limit_pct:.1f} %)")
     print(f"frozen cells (macros, registers, clock tree): {len(frozen)}, changed: {len(frozen_changed)}"
           f" {' '.join(frozen_changed[:5])}")

@@ -15,13 +15,19 @@ sdc = ["build/eco_signoff/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/eco_signoff/constraints/shift.sdc"]
 
-# The ECO starts from the routed base. Placement is not kept whole, because legalization
-# moves a resized cell that no longer fits its site. Such moves count in the change goal,
-# and the ECO script locks every cell that keeps its master.
+# The repair shifts a cell to make room for a wider one, and the ECO script puts back only
+# the cells that keep their master, so a resized cell can keep such a shift. Legalization
+# moved no cell in ECO run e7. The except list holds that run's two shifted cells and is
+# renewed from the failure's list after each ECO run.
 [frozen]
 start = "build/eco_signoff/soapberry_base.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "legalization moves resized cells; every move counts against the 3% change goal"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["load_slew46569", "rebuffer15242"]
+reason = """The ECO adds and resizes buffers and reroutes their nets, so the netlist and the base \
+layers change. In run e7 the repair widened rebuffer15242 (sg13g2_inv_2 to sg13g2_inv_4) against \
+load_slew69967 and placed it two sites west, and it narrowed load_slew46569 (sg13g2_buf_2 to \
+sg13g2_buf_1) and shifted it one site east to clear rebuffer15681, widened from sg13g2_inv_2 to \
+sg13g2_inv_4. Both cells count as resized and as moved in the change goal."""
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
