@@ -41,7 +41,8 @@ endef
 COMMON_INPUTS = tools/tools.mk flow/config.mk flow/layer_rc.tcl
 SYNTH_INPUTS = $(COMMON_INPUTS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/soapberry.sdc
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth $(NETLIST) flow/floorplan.mk flow/floorplan.tcl \
-  flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/pdn_trim.tcl flow/scan_swap.tcl
+  flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/pdn_trim.tcl flow/post_pdn.tcl flow/spares.tcl \
+  flow/scan_swap.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/pins.tcl \
   flow/place_repair.tcl flow/write_def.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(STAMPS)/place flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl \
@@ -183,6 +184,21 @@ route-check-broken: final
 	fi; cat $(FLOW_BUILD)/route_check_broken.txt; grep -q "unrouted: 1 " $(FLOW_BUILD)/route_check_broken.txt \
 	  && grep -q "wrong net: 1 " $(FLOW_BUILD)/route_check_broken.txt && echo "route-check-broken: PASS, the check finds the unrouted net and the loose ground pin"
 
+# Spare cell groups and each logic cell's distance to the nearest one. The twin leaves
+# out the groups of the lower half of the die and passes only when the check fails.
+SPARE_REPORT = python3 scripts/spare_report.py $(FINAL_DEF) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --max-p99-um 250
+.PHONY: spare-check spare-check-broken
+spare-check: final
+	$(SPARE_REPORT)
+
+spare-check-broken: final
+	@if $(SPARE_REPORT) --drop-below-um 947 > $(FLOW_BUILD)/spare_check_broken.txt 2>&1; then \
+	  cat $(FLOW_BUILD)/spare_check_broken.txt; echo "spare-check-broken: FAIL, the check passed a layout without half its groups"; exit 1; \
+	fi; grep -E "^spoiled|^logic|^FAIL" $(FLOW_BUILD)/spare_check_broken.txt; \
+	grep -q "^FAIL 99th percentile" $(FLOW_BUILD)/spare_check_broken.txt \
+	  && echo "spare-check-broken: PASS, the check fails without the groups of the lower half"
+
 outline: synth $(FLOW_BUILD)/flow_settings.txt
 	OUTLINE_NETLIST=$(NETLIST) CHECK_SETTINGS=$(FLOW_BUILD)/flow_settings.txt \
 	  $(LAYOUT_TCL) scripts/derive_outline.tcl
@@ -212,6 +228,7 @@ ir-sources: final
 
 own-checks: final
 	$(MAKE) --no-print-directory check final-timing route-check route-check-broken overflow-check overflow-check-broken \
+	  spare-check spare-check-broken \
 	  hold-share gatesims equiv equiv-bad fetch-idle \
 	  proofs proofs-broken
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_PARASITICS=extracted
@@ -220,11 +237,12 @@ signoff-base: base
 	signoff run signoff/soapberry.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# Both revisions, one after the other, so that one whole sign-off runs at a time. The
-# ECO runs even when the base fails, and the target fails if either did.
+# The three revisions, one after the other, so that one whole sign-off runs at a time.
+# Each runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-fix || status=1; exit $$status
 
 include proofs/proofs.mk
 

@@ -632,6 +632,76 @@ TopMetal2 straps would cross the TopMetal1 pins, at the pitch stated in the
 integration notes, and must stay within 3% per rail. The chip's own grid takes
 its share of drop above that.
 
+Spare cells
+-----------
+
+A functional fix after the base layers are made should cost metal masks only,
+so the base layout carries groups of spare cells (``flow/spares.tcl``), placed
+right after the power grid and fixed before global placement. One group holds
+12 cells in two rows about 28 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - ``sg13g2_sdfrbp_1``
+     - a scan flip-flop with reset, for new state
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21o_1``
+     - selection, and an AND-OR that puts a term into an existing signal
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, two ``sg13g2_inv_2``
+     - small logic and inversions
+   * - ``sg13g2_buf_4``
+     - a buffer of middle drive for a long new wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - a delay cell for a hold miss that a change brings
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the group's ties
+
+Every input of a group is tied to its ``sg13g2_tielo`` and the flip-flop's reset
+to its ``sg13g2_tiehi``, and the outputs are left open. The groups lie on a
+200 um grid over the standard-cell area, and on a 100 um grid over the areas
+where the control, decode, fetch and stream units placed their registers in
+layout f16, whose logic is the likeliest to change. A point is left out where
+its group would come within 5 um of a bank channel's region or blockage, the
+soft blockage above the Y stack, or the PLL keep-out (rows are already cut
+under the macros and the keep-out). Every spare cell and tie net is under
+``dont_touch``, so repair, resizing and the ECO stages leave them alone.
+
+The spare flip-flop's clock pin is on ``clk`` when the tree is built, so the
+tree drives it like any other register and using it changes no clock net. Its
+scan enable is on ``scan_en`` and the stitch puts it into the ``clk`` chains by
+place. Using one therefore costs nothing in scan: its scan links stay, and only
+its functional input is rewired. The hold-share script leaves spare buffers and
+delay cells out of the hold buffers.
+
+Layout f17 (commit and run record 012-spares) holds 111 groups, 1,332 cells and
+20,945 um2, 1.35% of the 1,556,713 um2 of standard cells. The clk chains grew
+from 1,191 to 1,207 or 1,208 registers. ``scripts/spare_report.py`` measures
+the distance from each logic cell to its nearest group on the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - median
+     - 99th percentile
+     - farthest
+   * - 107,283 logic cells outside the bank channels
+     - 88 um
+     - 227 um
+     - 863 um (a tie cell of a Y memory macro at the east core edge)
+   * - 3,050 cells in the bank channels and soft blockages
+     - 351 um
+     - 824 um
+     - 873 um
+
+The farthest cells are the macros' tie cells and pin buffers beside the stacks
+and the capture registers in the channels, which a logic fix does not touch.
+The report fails when the 99th percentile passes 250 um or a group lacks a
+cell, and ``make spare-check-broken`` shows it failing on a copy without the
+groups of the lower half.
+
 RTL freeze
 ----------
 

@@ -98,6 +98,14 @@ for {set count 0} {1} {incr count} {
   estimate_parasitics -placement
 }
 
+# SPARE FLIP-FLOPS
+# Stitched and on the tree now, they join the other spare cells under dont_touch.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPAIR
 repair_design_helper
 repair_timing_helper

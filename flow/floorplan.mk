@@ -33,11 +33,20 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # No via stacks from the rails to TopMetal1 inside a zone at each data memory stack's
 # inner top corner (flow/pdn_trim.tcl). The zones hold every tightest global routing
 # area that runs f15 and x7 to x17 reported.
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export PDN_TRIM_INNER_UM = 334
 export PDN_TRIM_OUTER_UM = 116
 export PDN_TRIM_BELOW_UM = 404
 export PDN_TRIM_ABOVE_UM = 196
 
+# SPARE CELLS
+# Groups of spare cells on a coarse grid over the core and a finer one over the control,
+# decode, fetch and stream units (flow/spares.tcl), placed after the grid and fixed.
+# The areas follow those units' registers in layout f16.
+export SPARE_PITCH_UM = 200
+export SPARE_DENSE_PITCH_UM = 100
+export SPARE_CLEARANCE_UM = 5
+export SPARE_DENSE_AREAS = {800 150 1100 480} {300 950 950 1560} {40 1250 620 1650} \
+  {360 600 860 1170} {1080 15 1680 160}
 # SCAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -23,12 +23,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # HOLD BUFFERS
 # Hold repair names its cells hold<number>, and delay cells serve no other purpose here.
-# Fill, antenna and other physical-only cells count for neither side.
+# Fill, antenna and other physical-only cells count for neither side. Spare cells
+# (spare_*) count in the standard-cell area, but their buffers and delay cells are no
+# hold buffers until an ECO uses them.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set named 0
 set delay_cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
@@ -36,6 +39,10 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   set is_named [regexp {^hold[0-9]+$} [$inst getName]]
   set is_delay [string match sg13g2_dlygate* [$master getName]]
   if {$is_named && ![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
@@ -54,6 +61,7 @@ if {$cell_area == 0.0} {
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts "hold buffers in [file tail $layout]: $hold_count ($named by name, $delay_cells delay cells)"
+puts "spare cells left out of the hold buffers: $spares"
 puts [format "hold buffer area %.1f um2 of %.1f um2 standard-cell area" $hold_area $cell_area]
 puts [format "hold buffer share %.3f %% (limit %.1f %%)" $share $limit_pct]
 if {$share > $limit_pct} {

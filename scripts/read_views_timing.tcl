@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] annotation.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_files [dict create \
@@ -35,10 +36,7 @@ puts "netlist $netlist: [llength [get_cells *]] instances, [llength [get_nets *]
 # The SPEF goes with the physical netlist, because it holds the antenna diodes' pins.
 if {$::env(VIEWS_SPEF) ne ""} {
   read_view read_spef $views/$::env(VIEWS_SPEF)
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
-    error "$::env(VIEWS_SPEF) leaves nets without parasitics: $annotation"
-  }
+  puts "open outputs without parasitics: [check_annotation]"
   puts "spef $::env(VIEWS_SPEF): every driver annotated"
 }
 

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] annotation.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner $::env(TIMING_CORNER)
@@ -50,10 +51,7 @@ switch $::env(TIMING_PARASITICS) {
     close $file
     read_spef $spef
     file delete $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
-      error "nets without parasitics: $annotation"
-    }
+    puts "open outputs without parasitics: [check_annotation]"
   }
   default {error "unknown parasitics $::env(TIMING_PARASITICS)"}
 }

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] annotation.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_files [dict create \
@@ -195,10 +196,7 @@ switch $step {
     write_text $spef $text
     unset text
     read_spef $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated} $annotation]} {
-      error "nets without parasitics: $annotation"
-    }
+    puts "open outputs without parasitics: [check_annotation]"
 
     write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
     puts "$out/${top}_$corner.lib written at the $corner corner"

@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/pdn_trim.tcl
+source $::env(FLOW_DIR)/spares.tcl
