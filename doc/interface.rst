@@ -302,8 +302,11 @@ the status word is sent.
      - field
    * - [63:56]
      - 0xA5
-   * - [55:48]
+   * - [55:49]
      - 0
+   * - 48
+     - 0 in revisions ``soapberry`` and ``soapberry_eco``; ``HALT_REQ`` in
+       revision ``soapberry_fix`` (below)
    * - [47:32]
      - error and lane flags, as in the table below
    * - [31:0]
@@ -364,6 +367,36 @@ none.
 ``done`` rises in the cycle after the core halts and falls in the cycle after
 the next start is accepted. The core is halted once the last issued bundle
 has completed every stage.
+
+Halt cause (revision ``soapberry_fix``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``soapberry_fix`` changes one field of the status word: bit 48 is
+``HALT_REQ``. Nothing else at the ports changes, and bits [55:49] stay 0.
+
+* ``HALT_REQ`` is 1 when the run that the status word closes was stopped by a
+  halt request (``CTRL`` bit 1), and 0 when a ``HALT`` word stopped it.
+* The core stops in the cycle in which a halt begins: a ``HALT`` word issues,
+  or a halt request reaches decode while the core runs and is not already
+  stopping. The cause is taken in that cycle and held until the next halt
+  begins, so every status word shows the cause of the run that it closes.
+* When a halt request reaches decode in the cycle in which a ``HALT`` word
+  issues, the halt request wins: ``HALT_REQ`` is 1. The ``HALT`` bundle still
+  issues and completes whole.
+* A halt request that arrives after a ``HALT`` word has issued, while the
+  core drains its pipeline, changes nothing: ``HALT_REQ`` is 0. A halt request
+  while halted does nothing, as in every revision.
+* The cause register resets to 0 (``rst_n``). Since a status word is sent only
+  after a halt, and every halt writes the cause, no status word shows the
+  reset value.
+* A start that waits in the parser behind the result engine, including the
+  start of a write that sets ``CTRL`` bits 0 and 1 together, does not touch
+  the cause: the status word of the stopped run shows that run's cause (1 for
+  the write with both bits), and the run that the start begins shows its own
+  cause in its own status word.
+* ``OUT_COUNT`` does not matter: with 0 words the status word alone carries
+  the cause, and with a full burst the status word after the last data word
+  does.
 
 Memories
 --------

@@ -55,8 +55,10 @@ def read_def(path):
 def count(args):
     base, base_clocks, base_wires = read_def(args.base)
     eco, eco_clocks, eco_wires = read_def(args.eco)
-    base = {name: cell for name, cell in base.items() if not FILL.match(cell[0])}
-    eco = {name: cell for name, cell in eco.items() if not FILL.match(cell[0])}
+    # A metal-only change keeps fill cells too, so --with-fill counts them.
+    if not args.with_fill:
+        base = {name: cell for name, cell in base.items() if not FILL.match(cell[0])}
+        eco = {name: cell for name, cell in eco.items() if not FILL.match(cell[0])}
     if not base_clocks:
         sys.exit(f"count_changes: no clock net in {args.base}")
 
@@ -82,7 +84,7 @@ def count(args):
     # cells in as well.
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(base)
-    print(f"instances in the base, fill aside: {len(base)}")
+    print(f"instances in the base, fill {'included' if args.with_fill else 'aside'}: {len(base)}")
     print(f"cells_added {len(added)}")
     print(f"cells_removed {len(removed)}")
     print(f"cells_resized {len(resized)}")
@@ -144,6 +146,7 @@ counting = commands.add_parser("count")
 counting.add_argument("base")
 counting.add_argument("eco")
 counting.add_argument("--limit-pct", type=float, default=3.0)
+counting.add_argument("--with-fill", action="store_true")
 spoiling = commands.add_parser("spoil")
 spoiling.add_argument("eco")
 spoiling.add_argument("copy")

@@ -99,7 +99,15 @@
    localparam int  FIR_CYCLE_LIMIT = 4128;
    localparam bit [4:0] READY_PATTERN = 5'b11010;   // 0,1,0,1,1 from bit 0
    localparam bit [63:0] HALT_HALFLINE = 64'hA001_A001_A001_A001;
-@@ -148,6 +149,7 @@
+@@ -75,6 +76,7 @@
+   // FAILURES
+   int failures = 0;
+   string test_name = "workload";
++  string then_name;
+   int seed = 1;
+ 
+   function automatic void fail(string reason);
+@@ -148,6 +150,7 @@
    realtime drive_time = 0;
    realtime start_time = 0;
    int      start_count = 0;
@@ -107,7 +115,7 @@
  
    function automatic int pick_gap();
      if (tx_gap_max == 0 || $urandom_range(99) >= tx_gap_percent) return 0;
-@@ -168,6 +170,7 @@
+@@ -168,6 +171,7 @@
          start_count++;
          start_since_reset = 1;
        end
@@ -115,7 +123,7 @@
        ->handshake_event;
      end
    end
-@@ -319,9 +322,9 @@
+@@ -319,9 +323,9 @@
      foreach (payload[i]) send_word(payload[i], TAG_NONE, to_model);
    endfunction
  
@@ -128,7 +136,7 @@
    endfunction
  
    function automatic void start();
-@@ -1221,6 +1224,283 @@
+@@ -1221,6 +1225,283 @@
      dump(MEM_X, 0, 1);
    endtask
  
@@ -412,11 +420,26 @@
    // MAIN
    initial begin
      model = new();
-@@ -1242,6 +1522,7 @@
+@@ -1242,8 +1523,22 @@
        "hazards": test_cases("hazards");
        "modulo": test_cases("modulo");
        "errors": test_errors();
 +      "halt_cause": test_halt_cause();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++
++    // A second test in the same run, from a new power-up, keeps the run count
++    if ($value$plusargs("then=%s", then_name)) begin
++      wait_results();
++      check_model();
++      cycles(20);
++      $display("soapberry_tb: then test %s", then_name);
++      case (then_name)
++        "errors": test_errors();
++        "collide": test_collide();
++        default: fail($sformatf("unknown test %s", then_name));
++      endcase
++    end
      wait_results();
+     check_model();
+     cycles(20);

@@ -10,7 +10,12 @@ design["bench"]["files"] = [f"{folder}/{path}" for path in design["bench"]["file
 design["model"] = f"{folder}/{design['model']}"
 
 # HALT CAUSE TEST
-design["bench"]["plusargs"].append("+test=halt_cause +seed=7")
+# The bench takes at most 12 runs, so the halt cause test shares the run of the error
+# test, which follows it from a new power-up.
+runs = design["bench"]["plusargs"]
+if runs.count("+test=errors") != 1:
+    sys.exit("design_json: no single +test=errors run to share")
+runs[runs.index("+test=errors")] = "+test=halt_cause +seed=7 +then=errors"
 
 with open(target, "w") as out:
     json.dump(design, out, indent=2)

@@ -1,0 +1,105 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 220000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_slew_ns = 0.8
+max_delay_ns = 7.69
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.69
+uncertainty_ns = [0.06, 0.23]
+
+[[timing.clock]]
+name = "fe_clk"
+modes = ["func"]
+period_ns = 10.172
+uncertainty_ns = [0.06, 0.30]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.23]
+
+[[timing.clock]]
+name = "fe_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.30]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+load_ff = 25
+
+[[timing.port]]
+name = "done"
+modes = ["func"]
+output_ns = [0.0, 3.85]
+load_ff = 25
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_fir_cycles"
+max = 4128
+
+# outline frozen with the RTL, 2530 x 1895 um
+[[goal]]
+figure = "die_area_um2"
+min = 4794000
+max = 4794400
+
+# FIX REVISION
+# A metal-only change on the routed ECO revision: spare cells and tie cells are rewired,
+# and no cell is added, removed, moved or resized, fill and tie cells included.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "rerouted_nets"
+value = "nets_rerouted"
