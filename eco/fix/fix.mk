@@ -88,11 +88,15 @@ run-fix-layout:
 
 # TIMING
 # Against the ECO revision's constraints, in both sign-off modes at both corners.
+FIX_STAGE_TIMING = TIMING_DB=$(FIX_DB) TIMING_SDC=$(ECO_CONSTRAINTS)/$(1).sdc TIMING_CORNER=$(2) \
+  TIMING_CLOCKS=propagated TIMING_PARASITICS=extracted $(LAYOUT_TCL) scripts/stage_timing.tcl \
+  > $(FIX)/fix_timing_$(1)_$(2).txt && grep -A7 "^mode" $(FIX)/fix_timing_$(1)_$(2).txt
+
 fix-timing: fix-layout
-	$(call ECO_STAGE_TIMING,$(FIX_DB),func,slow,fix)
-	$(call ECO_STAGE_TIMING,$(FIX_DB),func,fast,fix)
-	$(call ECO_STAGE_TIMING,$(FIX_DB),shift,slow,fix)
-	$(call ECO_STAGE_TIMING,$(FIX_DB),shift,fast,fix)
+	$(call FIX_STAGE_TIMING,func,slow)
+	$(call FIX_STAGE_TIMING,func,fast)
+	$(call FIX_STAGE_TIMING,shift,slow)
+	$(call FIX_STAGE_TIMING,shift,fast)
 
 # CHANGES AGAINST THE ECO REVISION
 # No cell may change at all, fill cells included.

@@ -88,6 +88,34 @@ proc feeds_only {net pins} {
   return 1
 }
 
+# Of a signal's net and the nets that buffers carry it on, the one with a pin nearest a
+# point, so that a new load joins the signal where it already runs.
+proc tap_net {net point {max_loads 1000}} {
+  set best ""
+  set best_distance 1e12
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set loads [llength [lmap iterm [$current getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set d [distance [location $inst] $point]
+      if {$d < $best_distance && $loads < $max_loads} {
+        set best $current
+        set best_distance $d
+      }
+      if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+        lappend queue [pin_net $inst X]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no net of [$net getName] with fewer than $max_loads loads"
+  }
+  puts [format "tap %s for (%.1f, %.1f), a pin %.0f um away" [$best getName] {*}$point $best_distance]
+  return $best
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
@@ -150,7 +178,7 @@ proc rewire {inst pin net} {
 set stop [find_one {^u_decode\.stop\$}]
 set halt_begin [source_net [pin_net $stop D]]
 set halt_req [pin_net [find_one {^u_control\.halt_req\$}] Q]
-set decode_reset [pin_net $stop RESET_B]
+set decode_reset [source_net [pin_net $stop RESET_B]]
 
 set bit48_pins {}
 set bit48_sources {}
@@ -204,11 +232,12 @@ set cause_mux [take_spare mux [location $cause_ff]]
 set cause [pin_net $cause_ff Q]
 set cause_next [odb::dbNet_create $block fix_halt_cause_next]
 rewire $cause_mux A0 $cause
-rewire $cause_mux A1 $halt_req
-rewire $cause_mux S $halt_begin
+rewire $cause_mux A1 [tap_net $halt_req [location $cause_mux] 8]
+rewire $cause_mux S [tap_net $halt_begin [location $cause_mux] 8]
 rewire $cause_mux X $cause_next
 rewire $cause_ff D $cause_next
-rewire $cause_ff RESET_B $decode_reset
+# The library allows a fanout of 8, so the reset comes from a net of its tree with room.
+rewire $cause_ff RESET_B [tap_net $decode_reset [location $cause_ff] 8]
 
 # STATUS WORD BIT 48
 # A spare AND-OR beside the bit's source puts the cause in while push_status is high:
@@ -222,7 +251,7 @@ foreach iterm [$bit48 getITerms] {
   }
 }
 rewire $status_gate B1 $bit48
-rewire $status_gate A1 $push_status
+rewire $status_gate A1 [tap_net $push_status [location $status_gate] 8]
 rewire $status_gate X $new_bit48
 
 # CAUSE WIRE
@@ -247,6 +276,23 @@ rewire $status_gate A2 $net
 
 foreach name $used {
   [$block findInst $name] setDoNotTouch 1
+}
+
+# A tie net left with no load loses its net, and the tie cell's output is left open.
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g[0-9]+_(lo|hi)$} [$inst getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    puts "tie net [$net getName] has no load left and is removed"
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $output disconnect
+    $inst setDoNotTouch 1
+    odb::dbNet_destroy $net
+  }
 }
 
 # NOTHING MOVED
@@ -300,7 +346,9 @@ foreach pin [list [$cause_mux getName]/X [$status_gate getName]/X] {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $electrical
+set electrical_violations [regexp -all {VIOLATED} $electrical]
 
 # RESULTS
 write_db $out/6_final.odb
@@ -342,7 +390,8 @@ write_verilog -remove_cells $physical $out/6_final.v
 set file [open $out/fix_route_drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $file]]
 close $file
-puts "route violations left: $route_violations, nets with antenna violations: $antenna_nets"
-if {$route_violations > 0 || $antenna_nets > 0} {
-  error "the change's route did not close"
+puts "route violations left: $route_violations, nets with antenna violations: $antenna_nets,\
+  slew, capacitance and fanout violations: $electrical_violations"
+if {$route_violations > 0 || $antenna_nets > 0 || $electrical_violations > 0} {
+  error "the change did not close"
 }
