@@ -10,8 +10,8 @@ the block. Port behaviour is in the interface specification.
 Revisions
 ---------
 
-Two revisions of the block are delivered, with the same ports, pins, outline,
-clock tree, macros and flip-flops.
+Three revisions of the block are delivered, with the same ports, pins,
+outline, clock tree, macros and flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -28,19 +28,38 @@ clock tree, macros and flip-flops.
      - 60 ps
      - 0.8 ns
      - the ECO script in ``eco/`` on the routed base database
+   * - fix (``soapberry_fix``)
+     - 60 ps
+     - 0.8 ns
+     - the metal-only script in ``eco/fix/`` on the routed ECO database
 
 The ECO revision is for the industrial-temperature stepping. It differs from
 the base only by resized drivers, added buffers and hold buffers placed near
 their nets, and the wires that those changes touched. Its change count and
 hold-buffer share are given in the README and its run record.
 
+The fix revision changes one function: status word bit 48 is ``HALT_REQ``
+(interface specification, section "Result stream"). Nothing changes at the
+ports, pins or timing views' arcs, and the base layers are those of the ECO
+revision: no cell is added, removed, moved or resized, fill included. Six spare
+cells are rewired (a flip-flop, a mux and three buffers beside decode and along
+the way, an AND-OR beside the result FIFO) and 15 nets are routed again on
+Metal1 to Metal5, with vias 1 to 4. TopMetal1 and TopMetal2 are untouched.
+
+Every revision carries 111 groups of spare cells over the standard-cell area,
+each with a scan flip-flop, a mux, an AND-OR, NAND, NOR, XOR, two inverters, a
+buffer, a delay cell and its ties (implementation plan, section "Spare
+cells"). After the fix revision 107 groups are whole. Group 073 has given its
+flip-flop, mux and buffer, group 008 its AND-OR, and groups 103 and 011 their
+buffers.
+
 Views
 -----
 
 ``make views`` builds the hand-off set of each revision under
-``build/views/base/`` and ``build/views/eco/``
-(``VIEWS_REVISIONS="base eco"``), and ``make views-check`` reads every view
-back. None of these are committed, since they are rebuilt from the repository.
+``build/views/base/``, ``build/views/eco/`` and ``build/views/fix/``
+(``VIEWS_REVISIONS="base eco fix"``), and ``make views-check`` reads every
+view back. None of these are committed, since they are rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1

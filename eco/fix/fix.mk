@@ -106,8 +106,10 @@ fix-count: fix-layout
 
 # EQUIVALENCE AND GATE-LEVEL RUNS
 # The proof against the patched RTL, and scan flush and reset from X, each with its twin.
+# The base flow is marked done (-o final), since with the patched design description its
+# stages would see other RTL and run again.
 fix-equiv: fix-layout fix-rtl
-	$(MAKE) --no-print-directory equiv equiv-bad EQUIV_NETLIST=$(FIX_LAYOUT_NETLIST) EQUIV_DIR=$(FIX)/equiv \
+	$(MAKE) --no-print-directory -o final equiv equiv-bad EQUIV_NETLIST=$(FIX_LAYOUT_NETLIST) EQUIV_DIR=$(FIX)/equiv \
 	  DESIGN_JSON=$(FIX_JSON)
 
 fix-gatesims: fix-layout
