@@ -718,3 +718,17 @@ the transition limit to 0.8 ns on the routed base database. The clock tree,
 macros and existing flip-flops stay frozen, and at most 3% of instances may be
 added, resized or moved. The base flow leaves placement room near the
 flip-flops for that.
+
+Fix revision
+------------
+
+A functional change after the base layers are made is done in metal with the
+spare cells, as revision ``soapberry_fix`` on the routed ECO revision. The RTL,
+model and bench change as patches in ``eco/fix/`` that make applies to copies,
+so the frozen RTL of the first two revisions stays as it is. The layout script
+finds the change's signals by the registers around them, takes the nearest
+free spare of each kind, joins each new load to the nearest net of its signal's
+buffer tree that keeps a fanout of 8, and routes only the touched nets again.
+It adds, removes, moves and resizes no cell, fill and tie cells included, and a
+long new wire gets spare buffers about every 700 um. The revision keeps the
+ECO revision's limits, with its own goals that hold the cell changes at 0.

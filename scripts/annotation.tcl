@@ -1,5 +1,6 @@
 # Every driver on a net has parasitics. An output left open, such as a spare cell's, has no
-# net to annotate and is counted apart. Returns that count.
+# net to annotate, and a tie whose loads a metal-only change took away drives a net of one
+# pin without wire. Both are counted apart. Returns that count.
 proc check_annotation {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $text -> count] ||
@@ -14,7 +15,7 @@ proc check_annotation {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+    if {[llength $pin] == 1 && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net]]] == 1)} {
       incr open
     } else {
       lappend on_nets $name

@@ -15,11 +15,13 @@ sdc = ["build/fix_signoff/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/fix_signoff/constraints/shift.sdc"]
 
-# The change starts from the routed ECO revision and may touch only the signal layers.
+# The change starts from the routed ECO revision. Cells, fill and places stay (the base
+# layers), and so do the grid's layers above the signal layers, Metal1 to Metal5, on
+# which the touched nets are routed again.
 [frozen]
 start = "build/fix_signoff/soapberry_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only functional change with spare cells"
 
 [[macro]]

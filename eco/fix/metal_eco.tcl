@@ -278,23 +278,6 @@ foreach name $used {
   [$block findInst $name] setDoNotTouch 1
 }
 
-# A tie net left with no load loses its net, and the tie cell's output is left open.
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_g[0-9]+_(lo|hi)$} [$inst getName]]} {
-    continue
-  }
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$output getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    puts "tie net [$net getName] has no load left and is removed"
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $output disconnect
-    $inst setDoNotTouch 1
-    odb::dbNet_destroy $net
-  }
-}
-
 # NOTHING MOVED
 # A metal-only change keeps every cell, its master and its place.
 set changed {}
