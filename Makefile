@@ -260,9 +260,10 @@ include proofs/proofs.mk
 # Left out for time, and run by make signoff-eco and signoff-fix: coverage and mutants
 # on the patched RTL, the equivalence proof of the fix netlist, and the twins of the
 # proofs on the ECO and fix netlists.
-# The RTL checks and the layout run side by side, each with its output kept together,
-# and each one step at a time inside.
-.PHONY: ci ci-rtl ci-layout
+# The RTL checks and the layout run side by side, and once the base layout stands, its
+# proofs beside the ECO stage, and the ECO netlist's proof beside the fix revision's
+# layout. Each part keeps its output together and runs one step at a time inside.
+.PHONY: ci ci-rtl ci-layout ci-base-proofs ci-eco ci-eco-proof ci-fix
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-layout
@@ -279,9 +280,19 @@ ci-rtl:
 ci-layout:
 	$(MAKE) -j1 --no-print-directory final final-timing check route-check route-check-broken
 	$(MAKE) -j1 --no-print-directory overflow-check overflow-check-broken spare-check spare-check-broken
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-base-proofs ci-eco
+
+ci-base-proofs:
 	$(MAKE) -j1 --no-print-directory gatesims equiv equiv-bad
+
+ci-eco:
 	$(MAKE) -j1 --no-print-directory eco eco-timing eco-count eco-count-broken
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-eco-proof ci-fix
+
+ci-eco-proof:
 	$(MAKE) -j1 --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO)/equiv
+
+ci-fix:
 	$(MAKE) -j1 --no-print-directory fix-layout fix-timing fix-count
 
 
