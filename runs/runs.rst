@@ -144,3 +144,22 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 0
      - clean (main rules)
      - 110,676 base, 110,701 ECO instances
+   * - 012-spares
+     - 313cb75, 9507083
+     - layout f17 with spare cells and ECO run e8, sign-off without DRC and
+       LVS
+     - +0.274 (flow), +0.277 (sign-off)
+     - 0
+     - +0.125 fast (flow), +0.135 fast (sign-off); ECO +0.116 (sign-off)
+     - 0 at the end of the routing step
+     - 0 router violations
+     - 1.557 mm2 cells, 111,723 base, 111,752 ECO instances
+   * - 013-fix
+     - 8af83a1
+     - fix run f1, metal-only on e8, sign-off without DRC and LVS
+     - +0.218 (flow), +0.249 (sign-off)
+     - 0
+     - +0.106 fast (flow), +0.116 fast (sign-off)
+     - touched nets only
+     - 0 router violations
+     - 111,752 instances, none changed
