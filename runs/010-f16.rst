@@ -189,3 +189,12 @@ Not run or not checked
 * The clock report (tree and SRAM clock advance), the hold buffer count and
   the floorplan check in the table above were read from the reports of x25,
   whose routed netlist equals f16's; the release run repeats them.
+
+Correction
+----------
+
+The sentence above that every global route of the step ends with zero
+overflow holds for the two full routes only. The incremental routes after the
+design and timing repairs start at 534 and 407 and the log prints no figure
+after their reroute passes; the route of all nets replaces them and ends at 0.
+Run record 012-spares gives the log lines and the change to the overflow check.

@@ -1,5 +1,5 @@
 013-fix: the halt cause as a metal-only change (revision soapberry_fix)
-======================================================================
+=======================================================================
 
 Revision ``soapberry_fix`` makes status word bit 48 ``HALT_REQ`` (the
 interface notes, section "Result stream"). The RTL change is a patch applied
@@ -8,7 +8,7 @@ decode takes ``halt_req`` at each halt begin and resets to 0, and the result
 engine puts it into bit 48 of the status word. The layout change is
 ``eco/fix/metal_eco.tcl`` on the routed database of ECO run e8, which rewires
 spare cells of layout f17 and routes the touched nets again. Run f1 is that
-script at commit 989f49e.
+script at commit 8af83a1 (commit 989f49e before the tie was kept).
 
 Bench
 -----
@@ -68,8 +68,9 @@ antenna violation. The tie net ``spare_g073_high`` lost its only load, the
 reset pin. A first version removed the net and left the tie unconnected, which
 sign-off's frozen check counted as a removed cell (``cells_removed: 1 (at most
 0)``). The tie now keeps its one-pin net, and the project's timing scripts count
-such a driver apart, as they do open spare outputs. 15 nets were routed again,
-on Metal1 to Metal5 with vias 1 to 4::
+such a driver apart, as they do open spare outputs. With the tie net, which
+lost its wire, 16 nets were routed again, on Metal1 to Metal5 with vias 1 to 4.
+The first version listed 15::
 
   nets to route again: 15 (_019919_, _077985_, fix_halt_cause_0, fix_halt_cause_1,
     fix_halt_cause_2, fix_halt_cause_next, fix_status_bit48, net31188, net44328,

@@ -163,3 +163,12 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - touched nets only
      - 0 router violations
      - 111,752 instances, none changed
+   * - 014-release
+     - 3e716ba
+     - release sign-off of the three revisions
+     - +0.277 base, +0.277 ECO, +0.249 fix (sign-off)
+     - 0
+     - +0.135 base, +0.116 ECO, +0.116 fix, fast (sign-off)
+     - 0
+     - clean (main rules)
+     - 111,723 base, 111,752 ECO and fix instances
