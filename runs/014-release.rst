@@ -186,3 +186,13 @@ its own output folder.
 
 On release 1.0's layouts the extra rules passed on the base in 16,544 s, and
 on the ECO revision every part but the longest passed (009-release).
+
+Views
+-----
+
+``make views VIEWS_REVISIONS=fix`` built the fix revision's hand-off set, and
+``make views-check VIEWS_REVISIONS=fix`` read every view back and passed
+(``views-check-fix: PASS, every view of fix read back``). They were built at
+commit 9507083, from the fix layout in which the script still removed the tie
+net ``spare_g073_high``. The released f1 keeps that net with its one pin and
+is otherwise the same DEF, so the views were not built again.
