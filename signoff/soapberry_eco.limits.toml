@@ -81,6 +81,11 @@ figure = "die_area_um2"
 min = 4794000
 max = 4794400
 
+# workload power at the signed-off period, from release 1.3: a tenth below release 1.2's 107.97 mW
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
 # ECO REVISION
 # At most 3% of the base's instances may be added, resized or moved: 3,341 of the
 # 111,391 in the routed base of run f15, fill cells aside.

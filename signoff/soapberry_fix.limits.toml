@@ -81,6 +81,11 @@ figure = "die_area_um2"
 min = 4794000
 max = 4794400
 
+# workload power at the signed-off period, from release 1.3: a tenth below release 1.2's 107.97 mW
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
 # FIX REVISION
 # A metal-only change on the routed ECO revision: spare cells and tie cells are rewired,
 # and no cell is added, removed, moved or resized, fill and tie cells included.
