@@ -50,6 +50,27 @@ module soap_dmem (
     second_mask = {3'b000, !a_round && (a_offset == 2'd3)};
   end
 
+  // MACROS TOUCHED
+  // Halfwords of each bank's word that the access uses: a load reads four from the offset
+  // on, across the two words, and a store writes the halfwords of its masks. Each macro
+  // holds two halfwords (low: 0 and 1, high: 2 and 3) and is enabled only when the access
+  // uses one of them, so an unaligned load reads two or three macros rather than four. The
+  // bank merge in EX3 selects only halfwords that were read.
+  logic [3:0]      load_first_mask;
+  logic [1:0][3:0] touch;
+
+  assign load_first_mask = 4'b1111 << a_offset;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (a_first_bank == 1'(bank)) begin
+        touch[bank] = a_load ? load_first_mask : first_mask;
+      end else begin
+        touch[bank] = a_load ? ~load_first_mask : second_mask;
+      end
+    end
+  end
+
   // STORE DATA
   logic [23:0] store_rounded;
   logic [15:0] store_half;
@@ -102,9 +123,9 @@ module soap_dmem (
 
   // MACRO INPUT REGISTERS
   // Port A loads these at the end of RR and the macros take them at the end of EX1.
-  logic [1:0]       a_men;
-  logic [1:0]       a_wen;
-  logic [1:0]       a_ren;
+  logic [1:0][1:0]  a_men;      // [bank][macro], macro 0 the low and 1 the high 32 bits
+  logic [1:0][1:0]  a_wen;
+  logic [1:0][1:0]  a_ren;
   logic [1:0][8:0]  a_row;
   logic [1:0][63:0] a_din;
   logic [1:0][3:0]  a_mask;
@@ -130,9 +151,11 @@ module soap_dmem (
       b_din  <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        a_men[bank]  <= a_access && (a_first_bank == 1'(bank) || a_both_banks);
-        a_wen[bank]  <= a_store && (a_first_bank == 1'(bank) || a_both_banks);
-        a_ren[bank]  <= a_load && (a_first_bank == 1'(bank) || a_both_banks);
+        for (int half = 0; half < 2; half++) begin
+          a_men[bank][half] <= a_access && (|touch[bank][2*half +: 2]);
+          a_wen[bank][half] <= a_store && (|touch[bank][2*half +: 2]);
+          a_ren[bank][half] <= a_load && (|touch[bank][2*half +: 2]);
+        end
         a_row[bank]  <= (a_first_bank == 1'(bank)) ? a_word[9:1] : a_next_word[9:1];
         a_din[bank]  <= store_bits;
         a_mask[bank] <= (a_first_bank == 1'(bank)) ? first_mask : second_mask;
@@ -161,9 +184,9 @@ module soap_dmem (
   soap_sram_tp u_bank0_lo (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_men   (a_men[0]),
-    .a_wen   (a_wen[0]),
-    .a_ren   (a_ren[0]),
+    .a_men   (a_men[0][0]),
+    .a_wen   (a_wen[0][0]),
+    .a_ren   (a_ren[0][0]),
     .a_addr  (a_row[0]),
     .a_din   (a_din[0][31:0]),
     .a_bm    (a_bm[0][31:0]),
@@ -180,9 +203,9 @@ module soap_dmem (
   soap_sram_tp u_bank0_hi (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_men   (a_men[0]),
-    .a_wen   (a_wen[0]),
-    .a_ren   (a_ren[0]),
+    .a_men   (a_men[0][1]),
+    .a_wen   (a_wen[0][1]),
+    .a_ren   (a_ren[0][1]),
     .a_addr  (a_row[0]),
     .a_din   (a_din[0][63:32]),
     .a_bm    (a_bm[0][63:32]),
@@ -199,9 +222,9 @@ module soap_dmem (
   soap_sram_tp u_bank1_lo (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_men   (a_men[1]),
-    .a_wen   (a_wen[1]),
-    .a_ren   (a_ren[1]),
+    .a_men   (a_men[1][0]),
+    .a_wen   (a_wen[1][0]),
+    .a_ren   (a_ren[1][0]),
     .a_addr  (a_row[1]),
     .a_din   (a_din[1][31:0]),
     .a_bm    (a_bm[1][31:0]),
@@ -218,9 +241,9 @@ module soap_dmem (
   soap_sram_tp u_bank1_hi (
     .clk     (clk),
     .scan_en (scan_en),
-    .a_men   (a_men[1]),
-    .a_wen   (a_wen[1]),
-    .a_ren   (a_ren[1]),
+    .a_men   (a_men[1][1]),
+    .a_wen   (a_wen[1][1]),
+    .a_ren   (a_ren[1][1]),
     .a_addr  (a_row[1]),
     .a_din   (a_din[1][63:32]),
     .a_bm    (a_bm[1][63:32]),

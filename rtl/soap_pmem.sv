@@ -15,12 +15,33 @@ module soap_pmem (
   logic         macro_read;
   logic [1:0]   half_write;   // half-line 0 is words 0 and 1, half-line 1 words 2 and 3
   logic [127:0] macro_dout;
+  logic [8:0]   held_line;    // line at the macro outputs, while held is set
+  logic         held;
+  logic         reread;
 
   // A program write only happens while the core is halted, so it simply takes the port.
   assign macro_addr = load_valid ? load_half[9:1] : fetch_line;
-  assign macro_read = fetch_read & ~load_valid;
+  assign macro_read = fetch_read & ~load_valid & ~reread;
   assign half_write[0] = load_valid & ~load_half[0];
   assign half_write[1] = load_valid & load_half[0];
+
+  // LINE HELD AT THE OUTPUTS
+  // The macro outputs hold the last line read until the next read. A fetch of that same
+  // line, as in a loop of one line, leaves the macros disabled and the capture flops take
+  // the held line again. A program write ends the hold, since it may change that line.
+  assign reread = held & (fetch_line == held_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_line <= '0;
+    end else if (load_valid) begin
+      held <= 1'b0;
+    end else if (macro_read) begin
+      held <= 1'b1;
+      held_line <= fetch_line;
+    end
+  end
 
   // MACROS
   soap_sram_sp u_word0 (
