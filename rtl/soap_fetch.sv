@@ -16,6 +16,8 @@ module soap_fetch (
   input  logic         loop_clear,
   output logic         pmem_read,
   output logic [8:0]   pmem_line,
+  output logic         pmem_sequential,   // pmem_line is next_line
+  output logic [8:0]   pmem_next_line,
   input  logic [127:0] pmem_rdata,
   output logic         id_valid,
   output logic [127:0] id_bundle,
@@ -165,6 +167,8 @@ module soap_fetch (
 
   assign pmem_read = issue;
   assign pmem_line = start ? start_addr[11:3] : redirect ? redirect_addr[11:3] : next_line;
+  assign pmem_sequential = ~start & ~redirect;
+  assign pmem_next_line = next_line;
 
   // Loop state as seen by the line issued now. A restart or clear empties both levels, and
   // a LOOP that issued in the previous cycle is already in place.

@@ -5,6 +5,8 @@ module soap_pmem (
   input  logic         scan_en,
   input  logic         fetch_read,
   input  logic [8:0]   fetch_line,
+  input  logic         fetch_sequential,
+  input  logic [8:0]   fetch_next_line,
   output logic [127:0] fetch_rdata,
   input  logic         load_valid,
   input  logic [9:0]   load_half,
@@ -29,7 +31,9 @@ module soap_pmem (
   // The macro outputs hold the last line read until the next read. A fetch of that same
   // line, as in a loop of one line, leaves the macros disabled and the capture flops take
   // the held line again. A program write ends the hold, since it may change that line.
-  assign reread = held & (fetch_line == held_line);
+  // Only a sequential fetch is compared, and with fetch's own next-line register, so that
+  // the compare runs beside the start and branch select rather than after it.
+  assign reread = held & fetch_sequential & (fetch_next_line == held_line);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -184,6 +184,8 @@ module soapberry #(
   // PROGRAM MEMORY AND FETCH
   logic         pmem_read;
   logic [8:0]   pmem_line;
+  logic         pmem_sequential;
+  logic [8:0]   pmem_next_line;
   logic [127:0] pmem_rdata;
   logic         stop;
   logic         redirect;
@@ -202,15 +204,17 @@ module soapberry #(
   logic         id_accept;
 
   soap_pmem u_pmem (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .fetch_read  (pmem_read),
-    .fetch_line  (pmem_line),
-    .fetch_rdata (pmem_rdata),
-    .load_valid  (pmem_load_valid),
-    .load_half   (pmem_load_half),
-    .load_data   (pmem_load_data)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .fetch_read       (pmem_read),
+    .fetch_line       (pmem_line),
+    .fetch_sequential (pmem_sequential),
+    .fetch_next_line  (pmem_next_line),
+    .fetch_rdata      (pmem_rdata),
+    .load_valid       (pmem_load_valid),
+    .load_half        (pmem_load_half),
+    .load_data        (pmem_load_data)
   );
 
   soap_fetch u_fetch (
@@ -230,6 +234,8 @@ module soapberry #(
     .loop_clear      (loop_clear),
     .pmem_read       (pmem_read),
     .pmem_line       (pmem_line),
+    .pmem_sequential (pmem_sequential),
+    .pmem_next_line  (pmem_next_line),
     .pmem_rdata      (pmem_rdata),
     .id_valid        (id_valid),
     .id_bundle       (id_bundle),
