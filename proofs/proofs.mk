@@ -4,14 +4,14 @@
 PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: proofs proofs-broken
-proofs:
+proofs: proofs-memory
 	@mkdir -p $(PROOF_DIR)
 	sby -f --prefix $(PROOF_DIR)/reset_release proofs/reset_release.sby
 
 # The reset release proof on a copy whose synchronizer releases after one stage. It must
 # fail; proofs-broken passes only when the release assertion is the one that fails.
 BROKEN_PROOF := $(PROOF_DIR)/broken
-proofs-broken:
+proofs-broken: proofs-memory-broken
 	@rm -rf $(BROKEN_PROOF) && mkdir -p $(BROKEN_PROOF)/rtl $(BROKEN_PROOF)/proofs
 	@sed "s/sync_last <= sync_first;/sync_last <= 1'b1;/" rtl/soap_reset_sync.sv > $(BROKEN_PROOF)/rtl/soap_reset_sync.sv
 	@grep -q "sync_last <= 1'b1;" $(BROKEN_PROOF)/rtl/soap_reset_sync.sv \
@@ -24,6 +24,61 @@ proofs-broken:
 	    echo "proofs-broken: PASS, the proof fails on the one-stage release"; \
 	  else \
 	    tail -20 run.log; echo "proofs-broken: FAIL, the run ended with status $$status"; exit 1; \
+	  fi
+
+# MEMORY PROOFS
+# Read data of the program and data memories against their content, with the macros
+# replaced by a model that keeps one freely chosen row, so memory depth does not matter.
+# Both prove by k-induction and reach their cover statements.
+.PHONY: proofs-memory proofs-memory-broken
+proofs-memory:
+	@mkdir -p $(PROOF_DIR)
+	sby -f --prefix $(PROOF_DIR)/pmem_hold proofs/pmem_hold.sby
+	sby -f --prefix $(PROOF_DIR)/dmem_touch proofs/dmem_touch.sby
+
+# Each memory proof on a copy with one fault, which must fail on the named assertion:
+# a program write that leaves the line held, a load touch mask missing the halfword at
+# the offset, and a store touch mask missing halfword 3.
+MEMORY_TWINS := pmem-write-keeps-hold dmem-load-touch dmem-store-touch
+BROKEN_MEMORY := $(PROOF_DIR)/broken_memory
+proofs-memory-broken: $(addprefix proofs-memory-broken-,$(MEMORY_TWINS))
+
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_PROOF := pmem_hold
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_RTL := soap_pmem.sv soap_sram_sp.sv
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_FROM := end else if (load_valid) begin
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_TO := end else if (1'b0) begin
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_MODEL := sram_sp_model.sv
+proofs-memory-broken-pmem-write-keeps-hold: TWIN_ASSERT := fetch_data
+
+proofs-memory-broken-dmem-load-touch: TWIN_PROOF := dmem_touch
+proofs-memory-broken-dmem-load-touch: TWIN_RTL := soap_dmem.sv soap_sram_tp.sv
+proofs-memory-broken-dmem-load-touch: TWIN_FROM := 4'b1111 << a_offset;
+proofs-memory-broken-dmem-load-touch: TWIN_TO := 4'b1110 << a_offset;
+proofs-memory-broken-dmem-load-touch: TWIN_MODEL := sram_tp_model.sv
+proofs-memory-broken-dmem-load-touch: TWIN_ASSERT := load_data
+
+proofs-memory-broken-dmem-store-touch: TWIN_PROOF := dmem_touch
+proofs-memory-broken-dmem-store-touch: TWIN_RTL := soap_dmem.sv soap_sram_tp.sv
+proofs-memory-broken-dmem-store-touch: TWIN_FROM := : first_mask;
+proofs-memory-broken-dmem-store-touch: TWIN_TO := : {1'b0, first_mask[2:0]};
+proofs-memory-broken-dmem-store-touch: TWIN_MODEL := sram_tp_model.sv
+proofs-memory-broken-dmem-store-touch: TWIN_ASSERT := word_written
+
+# The fault goes into the first RTL file of the twin.
+proofs-memory-broken-%:
+	@rm -rf $(BROKEN_MEMORY)/$* && mkdir -p $(BROKEN_MEMORY)/$*/rtl $(BROKEN_MEMORY)/$*/proofs
+	@cp $(addprefix rtl/,$(TWIN_RTL)) $(BROKEN_MEMORY)/$*/rtl/
+	@sed "s/$(TWIN_FROM)/$(TWIN_TO)/" rtl/$(firstword $(TWIN_RTL)) > $(BROKEN_MEMORY)/$*/rtl/$(firstword $(TWIN_RTL))
+	@grep -qF "$(TWIN_TO)" $(BROKEN_MEMORY)/$*/rtl/$(firstword $(TWIN_RTL)) \
+	  || { echo "proofs-memory-broken: FAIL, $*: the line to break was not found in the copy"; exit 1; }
+	@cp proofs/$(TWIN_PROOF).sv proofs/$(TWIN_PROOF).sby proofs/$(TWIN_MODEL) $(BROKEN_MEMORY)/$*/proofs/
+	@cd $(BROKEN_MEMORY)/$* && sby -f --prefix run proofs/$(TWIN_PROOF).sby prove > run.log 2>&1; status=$$?; \
+	  grep -E "DONE|failed assertion|returned" run.log; \
+	  if [ $$status = 0 ]; then echo "proofs-memory-broken: FAIL, $*: the proof passed the broken copy"; exit 1; fi; \
+	  if [ $$status = 2 ] && grep -qE "failed assertion [^ ]*\.$(TWIN_ASSERT) at" run.log; then \
+	    echo "proofs-memory-broken: PASS, $*: the proof fails on $(TWIN_ASSERT)"; \
+	  else \
+	    tail -20 run.log; echo "proofs-memory-broken: FAIL, $*: the run ended with status $$status"; exit 1; \
 	  fi
 
 # ENDPOINTS UNDER EACH EXCEPTION
