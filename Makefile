@@ -199,6 +199,35 @@ spare-check-broken: final
 	grep -q "^FAIL 99th percentile" $(FLOW_BUILD)/spare_check_broken.txt \
 	  && echo "spare-check-broken: PASS, the check fails without the groups of the lower half"
 
+# Workload power of a sign-off run by group, unit and clock tree part, checked against its
+# report.json. The flip-flops' clock-pin power comes from an OpenSTA session on the run's
+# own power inputs, which takes about five minutes. The twin cuts the last 1000 instances
+# from a linked copy of the run and passes only when the breakdown fails.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(BUILD)/power
+POWER_SINKS = $(POWER_OUT)/$(notdir $(POWER_RUN))_sinks.tsv
+POWER_BROKEN = $(POWER_OUT)/broken
+.PHONY: power-breakdown power-breakdown-broken
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	[ $(POWER_SINKS) -nt $(POWER_RUN)/power/instances.tsv ] || POWER_RUN=$(POWER_RUN) POWER_SINKS=$(POWER_SINKS) \
+	  POWER_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/power_sinks.tcl > $(POWER_SINKS:.tsv=.log) 2>&1 \
+	  || { tail -5 $(POWER_SINKS:.tsv=.log); exit 1; }
+	python3 scripts/power_breakdown.py --sinks $(POWER_SINKS) $(POWER_RUN) > $(POWER_OUT)/$(notdir $(POWER_RUN)).rst \
+	  || { tail -3 $(POWER_OUT)/$(notdir $(POWER_RUN)).rst; exit 1; }
+	sed -n '/^By group/,/^By unit/p' $(POWER_OUT)/$(notdir $(POWER_RUN)).rst
+
+power-breakdown-broken:
+	@rm -rf $(POWER_BROKEN) && mkdir -p $(POWER_BROKEN)/power
+	@ln -s $(abspath $(POWER_RUN))/layout $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/report.json $(POWER_BROKEN)/
+	@ln -s $(abspath $(POWER_RUN))/power/* $(POWER_BROKEN)/power/ && rm $(POWER_BROKEN)/power/instances.tsv
+	@head -n -1000 $(POWER_RUN)/power/instances.tsv > $(POWER_BROKEN)/power/instances.tsv
+	@if python3 scripts/power_breakdown.py --sinks $(POWER_SINKS) $(POWER_BROKEN) > $(POWER_OUT)/broken.txt 2>&1; then \
+	  echo "power-breakdown-broken: FAIL, the breakdown passed a run without its last 1000 instances"; exit 1; \
+	fi; cat $(POWER_OUT)/broken.txt; grep -q "^FAIL the groups do not match report.json" $(POWER_OUT)/broken.txt \
+	  && echo "power-breakdown-broken: PASS, the breakdown fails when the groups fall short of report.json"
+
 outline: synth $(FLOW_BUILD)/flow_settings.txt
 	OUTLINE_NETLIST=$(NETLIST) CHECK_SETTINGS=$(FLOW_BUILD)/flow_settings.txt \
 	  $(LAYOUT_TCL) scripts/derive_outline.tcl
