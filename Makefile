@@ -42,7 +42,7 @@ COMMON_INPUTS = tools/tools.mk flow/config.mk flow/layer_rc.tcl
 SYNTH_INPUTS = $(COMMON_INPUTS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/soapberry.sdc
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth $(NETLIST) flow/floorplan.mk flow/floorplan.tcl \
   flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/pdn_trim.tcl flow/post_pdn.tcl flow/spares.tcl \
-  flow/scan_swap.tcl
+  flow/keepout_halo.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/floorplan flow/place.mk flow/scan_stitch.tcl flow/pins.tcl \
   flow/place_repair.tcl flow/write_def.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(STAMPS)/place flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl \

@@ -12,6 +12,7 @@ export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
 
 # PLL keep-out at the northeast die corner
 export KEEPOUT_SIZE_UM = 400
+export KEEPOUT_HALO_UM = 10
 
 # MACRO PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
