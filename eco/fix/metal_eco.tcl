@@ -54,20 +54,49 @@ proc driver_of {net} {
   error "net [$net getName] has no driving cell"
 }
 
-# Buffers and delay cells pass a signal on unchanged, so the source of a net lies
-# behind them.
+# Buffers and delay cells pass a signal on unchanged, and timing repair also carries a
+# signal on inverters, in pairs with buffers between them. The source of a net is the
+# earliest net behind them that holds the signal in the same sense.
 proc is_buffer {inst} {
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
+proc is_inverter {inst} {
+  regexp {^sg13g2_inv_} [[$inst getMaster] getName]
+}
+
 proc source_net {net} {
+  set source $net
+  set inverted 0
   while {1} {
     set inst [[driver_of $net] getInst]
-    if {![is_buffer $inst]} {
-      return $net
+    if {[is_buffer $inst]} {
+      set net [pin_net $inst A]
+    } elseif {[is_inverter $inst]} {
+      set net [pin_net $inst A]
+      set inverted [expr {!$inverted}]
+    } else {
+      return $source
     }
-    set net [pin_net $inst A]
+    if {!$inverted} {
+      set source $net
+    }
   }
+}
+
+# The nets that a load passes the signal on to, each with whether it is inverted there.
+proc carried_nets {iterm inverted} {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
+    return {}
+  }
+  if {[is_buffer $inst]} {
+    return [list [list [pin_net $inst X] $inverted]]
+  }
+  if {[is_inverter $inst]} {
+    return [list [list [pin_net $inst Y] [expr {!$inverted}]]]
+  }
+  return {}
 }
 
 # Whether every load of a net, through its buffers, is one of the given pins.
@@ -88,25 +117,24 @@ proc feeds_only {net pins} {
   return 1
 }
 
-# Of a signal's net and the nets that buffers carry it on, the one with a pin nearest a
-# point, so that a new load joins the signal where it already runs.
+# Of a signal's net and the nets that buffers and inverters carry it on in the same sense,
+# the one with a pin nearest a point, so that a new load joins the signal where it already runs.
 proc tap_net {net point {max_loads 1000}} {
   set best ""
   set best_distance 1e12
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue head]
+    lassign $head current inverted
     set loads [llength [lmap iterm [$current getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set d [distance [location $inst] $point]
-      if {$d < $best_distance && $loads < $max_loads} {
+      if {!$inverted && $d < $best_distance && $loads < $max_loads} {
         set best $current
         set best_distance $d
       }
-      if {![$iterm isOutputSignal] && [is_buffer $inst]} {
-        lappend queue [pin_net $inst X]
-      }
+      lappend queue {*}[carried_nets $iterm $inverted]
     }
   }
   if {$best eq ""} {
