@@ -17,17 +17,17 @@ sdc = ["build/eco_signoff/constraints/shift.sdc"]
 
 # The repair shifts a cell to make room for a wider one, and the ECO script puts back only
 # the cells that keep their master, so a resized cell can keep such a shift. Legalization
-# moved no cell in ECO runs e7 and e8. The except list holds the shifted cells of the
-# last run and is renewed from the failure's list after each ECO run.
+# moved no cell in ECO runs e7 to e9. The except list holds the shifted cells of the
+# last run and is renewed from the frozen report after each ECO run: run e8 shifted
+# rebuffer15379, and run e9 shifts none.
 [frozen]
 start = "build/eco_signoff/soapberry_base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["rebuffer15379"]
+except = []
 reason = """The ECO adds and resizes buffers and reroutes their nets, so the netlist and the base \
-layers change. In run e8 the repair widened rebuffer15379 (sg13g2_inv_2 to sg13g2_inv_4), which no \
-longer fitted its place at (25.44, 1118.88) um beside the core's west edge and went to (23.04, \
-1115.10) um in the row below. It counts as resized and as moved in the change goal. The spare \
-cells are under dont_touch and do not change."""
+layers change. In run e9 the repair widened 16 cells, each in its own place, and the frozen \
+report names no other cell that changed, so no cell is excepted. The spare cells are under \
+dont_touch and do not change."""
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
