@@ -170,3 +170,53 @@ for none, and the test or run that covers it. Bench runs are named by their
      - Such a packet is read to its end, discarded and flagged
        (``ERR_PROG``); later packets proceed.
      - ``collide``, ``errors``
+   * - P1
+     - The program memory now relies on a macro's ``A_DOUT`` holding its last
+       read while ``A_MEN`` is low, for up to 46 cycles in the FIR's inner
+       loop. The kit's model holds it and the data sheet's timing diagram
+       keeps it over a no-operation cycle, but no hold time is stated.
+     - high
+     - None in the design. A start or a branch always reads, so only a loop
+       within one line relies on the hold.
+     - ``workload`` on the routed netlist; proof ``pmem_hold`` on a model that
+       holds, with its twin
+   * - P2
+     - A 9-bit compare of the muxed fetch line in front of the program
+       macros' ``A_MEN`` and ``A_REN`` would cost about 1.2 ns on a path that
+       had 1.21 ns of slack.
+     - medium
+     - Fetch gives its next-line register and whether the issued line is that
+       one, and only such fetches are compared.
+     - slack at ``u_pmem.u_word*.u_macro/A_MEN`` in the layout's and
+       sign-off's timing (run record 015-power)
+   * - P3
+     - A program write to the held line, followed by a fetch of that line,
+       would return the old line.
+     - high
+     - Any program write ends the hold.
+     - proof ``pmem_hold`` (``fetch_data``), and its twin that keeps the hold
+       over a write
+   * - P4
+     - A load at offset 1 to 3 must still return all four halfwords, and a
+       store must write exactly its own, with two or three macros enabled
+       instead of four.
+     - high
+     - The enables follow a halfword mask per bank, and the EX3 merge takes
+       only halfwords that were read.
+     - proof ``dmem_touch`` (``load_data``, ``word_written``) with two twins;
+       ``workload``, ``collide``, ``modulo``
+   * - P5
+     - Port B must wait exactly as before when port A uses a word, also when
+       one macro of that word is now left disabled.
+     - medium
+     - The port B hold-off is unchanged and still compares whole words.
+     - ``streams``, ``collide``; ``no_collision`` in proof ``dmem_touch``
+   * - P6
+     - Scan shift fills the held line and its flag with chain data while the
+       macro outputs keep what they held, and capture registers of macros
+       not yet read stay unknown for longer.
+     - low
+     - Functional operation after shift starts with ``rst_n``, as for every
+       other register, and reset clears the hold.
+     - scan flush and reset-from-X runs on the routed netlist
+       (``make gatesims``)

@@ -248,6 +248,13 @@ collision logic, so ``soap_dmem`` compares the rows of port A and port B and
 holds port B off for a cycle. BIST inputs are tied inactive, ``A_DLY`` and
 ``B_DLY`` are tied high, and ``MEN`` is held low while ``scan_en`` is high.
 
+A macro is enabled only when an access needs it. Program memory stays disabled
+on a sequential fetch of the line its outputs hold from the last read, until a
+program write. Port A of a data memory enables the low macro of a bank (half
+words 0 and 1) and the high one (2 and 3) only for the halfwords that the load
+or store uses, so a load at offset 2 reads the high macro of word w and the low
+macro of word w+1.
+
 Clocks and resets
 -----------------
 
@@ -579,6 +586,10 @@ frozen RTL:
 * A 400 x 400 um keep-out at the northeast die corner, for the chip's PLL and
   its guard ring, is a placement and routing blockage on every layer, the
   power grid included.
+* Logic cells keep 10 um off the keep-out's west and south edges, where a pin
+  in the gcell beside an edge has no horizontal or vertical tracks toward the
+  keep-out (``flow/keepout_halo.tcl``). The blockage is laid after the spare
+  cells and leaves their spans free.
 * X memory is a stack of four two-port macros on the west edge and Y memory
   the same on the east edge, each from the south core edge upwards. In each
   bank the lower macro is mirrored (MX, pins up) and the upper one is not (R0,
@@ -702,13 +713,197 @@ The report fails when the 99th percentile passes 250 um or a group lacks a
 cell, and ``make spare-check-broken`` shows it failing on a copy without the
 groups of the lower half.
 
+Power
+-----
+
+Release 1.2 takes 107.97 mW in sign-off's workload run (the FIR case at
+7.69 ns, typical corner, activity from the routed netlist) on each revision.
+The limits hold every revision to 97.0 mW from release 1.3. We split the
+figure with ``make power-breakdown`` (``scripts/power_breakdown.py`` and
+``scripts/power_sinks.tcl``) on the record run of layout f17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - share
+   * - macros (12 SRAMs)
+     - 35.82
+     - 33%
+   * - sequential (9,248 flip-flops)
+     - 33.01
+     - 31%
+   * - combinational
+     - 22.31
+     - 21%
+   * - clock network (1,797 buffers and gates)
+     - 16.83
+     - 16%
+   * - total (leakage 0.02 mW inside the groups)
+     - 107.97
+     -
+
+Of the sequential group, 25.63 mW is the flip-flops' clock pins, so the clock
+tree and its sinks take 42.46 mW. The tree itself splits into 92 clock gates
+(0.29 mW), 14 root and delay buffers (0.43 mW), 366 trunk buffers (5.52 mW)
+and 1,325 leaf buffers (10.59 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - macros
+     - sequential
+     - combinational
+     - clock network
+     - total mW
+   * - fetch and program memory
+     - 11.88
+     - 3.37
+     - 1.14
+     - 1.99
+     - 18.38
+   * - decode
+     - 0
+     - 3.97
+     - 0.37
+     - 1.95
+     - 6.29
+   * - register file
+     - 0
+     - 2.89
+     - 5.18
+     - 1.53
+     - 9.60
+   * - lanes 0 to 3, each
+     - 0
+     - 2.36 to 2.39
+     - 2.89 to 3.04
+     - 0.90 to 1.06
+     - 6.18 to 6.32
+   * - X and Y AGU
+     - 0
+     - 0.99, 0.98
+     - 0.39, 0.38
+     - 0.39, 0.55
+     - 1.76, 1.91
+   * - X memory and channel registers
+     - 12.34
+     - 3.38
+     - 1.13
+     - 1.74
+     - 18.59
+   * - Y memory and channel registers
+     - 11.60
+     - 3.44
+     - 1.36
+     - 2.13
+     - 18.52
+   * - stream in, stream out
+     - 0
+     - 2.36, 0.61
+     - 0.07, 0.06
+     - 1.33, 0.45
+     - 3.76, 1.12
+   * - control
+     - 0
+     - 0.88
+     - 0.34
+     - 0.35
+     - 1.57
+   * - scan and reset buffering
+     - 0
+     - 0.01
+     - 0.11
+     - 0.01
+     - 0.13
+   * - spare cells
+     - 0
+     - 0.63
+     - 0
+     - 0.59
+     - 1.22
+
+Flip-flops and macros go by name. A combinational cell goes to the units whose
+registers it reaches, split evenly, and a clock buffer to the registers below
+it. The even split is a choice: repair buffers alone are 13.1 mW of the
+combinational group.
+
+Every macro is enabled in about 79% of the workload's cycles, at 28 to 30 pJ
+an enabled cycle. Two causes lie in the RTL. The FIR's inner loop is one
+64-bit bundle in one line, and fetch runs up to six lines ahead, so the
+program memory read that same line again in 2,944 of its 3,595 reads. And a
+64-bit load at an odd halfword offset enabled all four macros of a memory, two
+of which held none of the halfwords it needed (an offset of 2 needs the high
+macro of word w and the low macro of word w+1). The FIR loads at the four
+offsets equally. We plan from the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - acts on
+     - estimate
+     - taken
+   * - The program memory stays disabled on a sequential fetch of the line it
+       last read, and the capture flops take the line that the macro outputs
+       hold. A program write ends the hold.
+     - program macros, 11.88 mW (677 of 3,621 enabled cycles remain at RTL)
+     - -9.7 mW
+     - yes
+   * - Port A enables only the data-memory macros whose halfwords a load or a
+       store uses.
+     - X and Y macros, 23.94 mW (about 2,560 of 3,590 enabled cycles remain
+       per macro)
+     - -6.9 mW
+     - yes
+   * - Leaf buffers one size smaller, with larger clusters where the fanout
+       limit of 8 allows.
+     - leaf buffers, 10.59 mW
+     - -1 to -2 mW
+     - no: moves the SRAM clock advance and hold, which took several runs to
+       set
+   * - Fetch buffer slots not written again with a line they already hold.
+     - fetch flip-flops and their gates, part of 3.37 mW
+     - -0.5 mW
+     - no: a change of the fetch buffer's pointers
+   * - Spare flip-flops off the clock tree.
+     - spare cells, 1.22 mW
+     - -1.2 mW
+     - no: a used spare flip-flop would then need a clock net, which the fix
+       revision's metal change cannot give
+   * - Downsizing on paths with slack after routing.
+     - combinational, 22.31 mW
+     - -0.5 to -1 mW
+     - no: not needed for the goal
+
+The two measures taken change no port, no cycle and no clock gate, so the
+locked bench and the FIR count of 4,124 cycles stand. They rely on the macro
+output holding its last read while the macro is disabled, as the kit's model
+and the timing diagram of the macro's data sheet show (a no-operation cycle
+keeps ``A_DOUT``). Their estimate adds to 16.6 mW, which would bring the
+workload to about 91.4 mW with 5.6 mW in hand for the layout's changes.
+
+Layout f18 with both measures takes 84.99 mW (run record 015-power). The
+macros fell to 13.34 mW, further than the estimate, because sign-off's power
+check gives a macro's read state the product of the ``MEN`` and ``REN``
+duties, so a macro's figure falls with the square of its enabled share. The
+clock network rose by 1.0 mW with the new placement's trunk buffers, and the
+logic fell by 1.8 mW. The measures not taken stay in reserve.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 66257c2, and the outline above is derived from it.
-The whole sign-off run, coverage and mutants of the base layout are made from
-this RTL. A later RTL change needs a reason from a report, a review finding or
-a failing test, and is recorded in ``runs/`` with that reason.
+The RTL was frozen at commit 66257c2, and the outline above is derived from
+it. A later RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in ``runs/`` with that reason.
+
+Release 1.3 freezes the RTL at commit 6fca0d2, with the two power measures
+above (commits db052c7 and 6fca0d2, run record 015-power). Every port keeps its
+behaviour cycle for cycle, so the bench and its cases stand as at release 1.2
+and the outline is unchanged. The whole sign-off run, coverage and mutants of
+the base layout are made from this RTL.
 
 ECO revision
 ------------
