@@ -41,17 +41,16 @@ hold-buffer share are given in the README and its run record.
 The fix revision changes one function: status word bit 48 is ``HALT_REQ``
 (interface specification, section "Result stream"). Nothing changes at the
 ports, pins or timing views' arcs, and the base layers are those of the ECO
-revision: no cell is added, removed, moved or resized, fill included. Six spare
-cells are rewired (a flip-flop, a mux and three buffers beside decode and along
-the way, an AND-OR beside the result FIFO) and 15 nets are routed again on
-Metal1 to Metal5, with vias 1 to 4. TopMetal1 and TopMetal2 are untouched.
+revision: no cell is added, removed, moved or resized, fill included. Seven
+spare cells are rewired (a flip-flop, a mux and a buffer of group 072 beside
+decode, the AND-OR of group 009 beside the result FIFO, and buffers of groups
+067, 016 and 012 along the way) and 21 nets are routed again on Metal1 to
+Metal5, with vias 1 to 4. TopMetal1 and TopMetal2 are untouched.
 
 Every revision carries 111 groups of spare cells over the standard-cell area,
 each with a scan flip-flop, a mux, an AND-OR, NAND, NOR, XOR, two inverters, a
 buffer, a delay cell and its ties (implementation plan, section "Spare
-cells"). After the fix revision 107 groups are whole. Group 073 has given its
-flip-flop, mux and buffer, group 008 its AND-OR, and groups 103 and 011 their
-buffers.
+cells"). After the fix revision 106 groups are whole.
 
 Views
 -----

@@ -172,3 +172,13 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 0
      - clean (main rules)
      - 111,723 base, 111,752 ECO and fix instances
+   * - 015-power
+     - cc2f061, 3bb72ed
+     - layout f18 on the RTL of 6fca0d2, ECO run e9 and fix run f2, sign-off
+       without DRC and LVS; 84.99 mW workload power
+     - +0.222 (flow), +0.280 (sign-off); fix +0.253 (sign-off)
+     - 0
+     - +0.099 fast (flow and sign-off); ECO and fix +0.080 (sign-off)
+     - 0 at the end of the routing step
+     - 0 router violations
+     - 1.550 mm2 cells, 111,035 base, 111,063 ECO and fix instances
