@@ -124,6 +124,34 @@ to west, VDD at y = 25 um + 100 um x k and VSS at y = 75 um + 100 um x k, which 
 writes them into the sign-off configuration from the routed DEF). The chip's own grid takes its share of the drop above
 the TopMetal1 pins.
 
+The block has one supply: the SRAMs' array and periphery pins join ``VDD``
+with the cells, so the whole power is drawn from ``VDD`` and returned on
+``VSS``. In sign-off's workload run (the 64-tap FIR at 7.69 ns, typical corner
+1.2 V and 25 C) release 1.3 takes 84.99 mW on each revision (runs f18, e9 and
+f2), against 107.97 mW in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - SRAM macros
+     - 13.34
+   * - flip-flops
+     - 33.31 to 33.32
+   * - logic
+     - 20.51 to 20.52
+   * - clock network
+     - 17.83
+   * - leakage (inside the groups)
+     - 0.02
+
+The saving comes from fewer SRAM accesses: program memory is not read again
+for the line its outputs hold, and a data-memory load reads only the macros
+that hold its halfwords. No port, pin, timing arc, clock gate or clock tree
+structure changes with it, and the power of another program depends on how
+often it leaves a one-line loop and loads at odd halfword offsets.
+
 Clocks and resets
 -----------------
 

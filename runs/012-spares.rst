@@ -131,7 +131,10 @@ checks passed::
 Equivalence and the RTL check pass with the spare flip-flops in the netlist,
 which hold 0 and reach no output in functional mode. Setup slack is 42 ps
 lower than in f16, and hold slack 8 ps. The static drop fell from 0.957% to
-0.708% of the supply. We did not look into why. The mutant draw set aside mutants 10 and 30 by rule and redrew them,
+0.708% of the supply. We did not look into why when this was recorded; run
+record 015-power finds the cause in the cells that the new placement put on
+the rails of the trimmed grid zones, with the grid, feed points and power
+unchanged. The mutant draw set aside mutants 10 and 30 by rule and redrew them,
 and the two known survivors in control logic (96 and 102) remain.
 
 Global routing overflow
