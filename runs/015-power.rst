@@ -60,9 +60,9 @@ line and the loaded halfwords equal the memory content, on macro models that
 behave like the kit's. The proofs assume ``scan_en`` low and no fetch in a
 cycle with a program write.
 
-In the first layout of db052c7 the program macros' ``A_MEN`` missed setup by
-0.503 ns before placement repair, which then closed it. With the compare on
-fetch's register, sign-off gives ``u_pmem.u_word3.u_macro/A_MEN`` +0.421 ns
+At placement of the first layout of 6fca0d2 the program macros' ``A_MEN``
+missed setup by 0.503 ns before repair, which closed it (+0.162 ns). On f18
+sign-off gives ``u_pmem.u_word3.u_macro/A_MEN`` +0.421 ns
 (slow corner, from ``u_control.start``) against +1.140 ns in f17, and hold at
 ``A_REN`` from the new ``held`` flip-flop +0.666 ns at the fast corner. The
 data macros' ``A_MEN`` keep +3.96 ns, since their enables stay registered.
