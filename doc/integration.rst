@@ -87,8 +87,8 @@ arrival, and that register differs by corner, so the SDC comes for each mode
 and corner. The timing model keeps no derate, so its early and late
 clock-to-output times differ by at most 3 ps, and it leaves out the
 exceptions between the two clocks. Timing the views in OpenSTA with each
-mode's SDC and each corner's SPEF gave the block's own worst slack within 2 ps
-on the base layout (run f16).
+mode's SDC and each corner's SPEF gave the block's own worst slack within 1 ps
+on the base layout of release 1.3 (run f18).
 
 Placement
 ---------
@@ -197,7 +197,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay from the clock port to the register clock pins, with
-extracted parasitics, on the base layout (run f16, ``make views-clocks``):
+extracted parasitics, on the base layout of release 1.3 (run f18, ``make
+views-clocks`` on the databases of commit 2de63c3):
 
 .. list-table::
    :header-rows: 1
@@ -210,39 +211,39 @@ extracted parasitics, on the base layout (run f16, ``make views-clocks``):
      - SRAM clock advance, least
    * - ``clk``
      - slow
-     - 8,341
-     - 2.326 ns
-     - 2.224 to 2.466 ns
-     - 1.211 ns (at least 0.8)
+     - 8,474
+     - 2.329 ns
+     - 2.195 to 2.419 ns
+     - 1.243 ns (at least 0.8)
    * - ``clk``
      - fast
-     - 8,341
-     - 1.002 ns
-     - 0.967 to 1.050 ns
-     - 0.480 ns (at least 0.35)
+     - 8,474
+     - 1.011 ns
+     - 0.971 to 1.048 ns
+     - 0.488 ns (at least 0.35)
    * - ``fe_clk``
      - slow
      - 796
-     - 1.457 ns
-     - 1.436 to 1.477 ns
+     - 1.414 ns
+     - 1.398 to 1.458 ns
      -
    * - ``fe_clk``
      - fast
      - 796
-     - 0.638 ns
-     - 0.624 to 0.655 ns
+     - 0.624 ns
+     - 0.615 to 0.647 ns
      -
 
 The chip's own clock tree should allow for this insertion at the block's
-clock pins. The port registers lie within 0.056 ns (slow) and 0.027 ns (fast)
+clock pins. The port registers lie within 0.079 ns (slow) and 0.019 ns (fast)
 of the mean arrival.
 
 Port timing
 -----------
 
-From the base layout's timing models (run f16), at 0.1 ns transition on clock
-and data and the SDC's loads on the outputs, relative to the clock at the
-block's pin:
+From the base layout's timing models (run f18, ``make views`` on the
+databases of commit 2de63c3), at 0.1 ns transition on clock and data and the
+SDC's loads on the outputs, relative to the clock at the block's pin:
 
 .. list-table::
    :header-rows: 1
@@ -253,24 +254,24 @@ block's pin:
      - fast corner
    * - ``sample_data``, ``sample_valid`` setup, hold
      - ``fe_clk``
-     - at most -0.271 ns and 0.909 ns
-     - at most -0.167 ns and 0.439 ns
+     - at most -0.386 ns and 0.988 ns
+     - at most -0.262 ns and 0.461 ns
    * - ``result_ready`` setup, hold
      - ``clk``
-     - 0.294 ns, 1.488 ns
-     - 0.056 ns, 0.666 ns
+     - 0.449 ns, 1.719 ns
+     - 0.082 ns, 0.769 ns
    * - ``result_data``, ``result_valid`` clock to output
      - ``clk``
-     - 2.921 to 3.272 ns
-     - 1.250 to 1.365 ns
+     - 2.906 to 3.603 ns
+     - 1.265 to 1.476 ns
    * - ``done`` clock to output
      - ``clk``
-     - 3.258 ns
-     - 1.377 ns
+     - 3.097 ns
+     - 1.331 ns
    * - ``sample_ready`` clock to output
      - ``fe_clk``
-     - 2.549 ns
-     - 1.074 ns
+     - 2.260 ns
+     - 0.974 ns
 
 Reset sequence
 --------------
