@@ -51,6 +51,8 @@ Targets
      - 3% per rail
    * - throughput
      - 64-tap FIR over 256 samples in at most 4,128 cycles (4,096 plus fill)
+   * - workload power
+     - at most 97.0 mW in sign-off's workload run at 7.69 ns, from release 1.3
 
 The size target is about 110,000 placed standard cells. The sign-off limits
 carry a cell count of 220,000 as a ceiling on the synthesized netlist, set at
@@ -706,6 +708,9 @@ the distance from each logic cell to its nearest group on the final DEF:
      - 351 um
      - 824 um
      - 873 um
+
+Layout f18 of release 1.3 keeps the same 111 groups, and 99% of its logic
+cells lie within 221 um of one (run record 015-power).
 
 The farthest cells are the macros' tie cells and pin buffers beside the stacks
 and the capture registers in the channels, which a logic fix does not touch.
