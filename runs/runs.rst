@@ -182,3 +182,12 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 0 at the end of the routing step
      - 0 router violations
      - 1.550 mm2 cells, 111,035 base, 111,063 ECO and fix instances
+   * - 016-release
+     - 2de63c3
+     - release sign-off of the three revisions (release 1.3)
+     - +0.280 base, +0.282 ECO, +0.253 fix (sign-off)
+     - 0
+     - +0.099 base, +0.080 ECO, +0.080 fix, fast (sign-off)
+     - 0
+     - clean (main rules)
+     - 111,035 base, 111,063 ECO and fix instances
