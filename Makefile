@@ -277,9 +277,9 @@ signoff:
 # A release run of over 10,000 cells leaves them out, so they run apart, on one revision's
 # final layout as make signoff leaves it: make drc-extra DRC_REVISION=base, eco or fix.
 # Their parts run four at a time on one core each; on release 1.3's layouts the longest
-# part took over three hours and a run held up to 18.5 GB (runs/017-drc.rst), so start
-# them with nothing large beside them. The memory samples and the summary go beside the
-# output folder (drc_extra_REV.mem, drc_extra_REV.summary).
+# part took over four and a half hours and a run held up to 18.5 GB (runs/017-drc.rst),
+# so start them with nothing large beside them. The memory samples and the summary go
+# beside the output folder (drc_extra_REV.mem, drc_extra_REV.summary).
 DRC_REVISION ?= base
 DRC_CONFIG = $(if $(filter base,$(DRC_REVISION)),soapberry,soapberry_$(DRC_REVISION))
 

@@ -191,3 +191,13 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 0
      - clean (main rules)
      - 111,035 base, 111,063 ECO and fix instances
+   * - 017-drc
+     - 2de63c3
+     - the kit's extra DRC rules on the release run's three GDS files
+     - 
+     - 
+     - 
+     - 
+     - base and ECO clean (862 rules); fix: 8 of 9 parts clean, LU.c and
+       LU.c1 not run to their end
+     - 
