@@ -22,7 +22,6 @@ include tools/equiv.mk
 include tools/rtlsims.mk
 include tools/overflow.mk
 include eco/eco.mk
-include eco/fix/fix.mk
 
 # STAGES
 # A stage runs again only when the content of its inputs changed. Its stamp holds the
@@ -323,12 +322,11 @@ signoff-base: base
 	signoff run signoff/soapberry.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# The three revisions, one after the other, so that one whole sign-off runs at a time.
-# Each runs even when an earlier one fails, and the target fails if any did.
+# The two revisions, one after the other, so that one whole sign-off runs at a time.
+# Each runs even when the other fails, and the target fails if either did.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
-	  $(MAKE) --no-print-directory signoff-fix || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
 
 # FAILING PATHS BY CLASS
 # Every endpoint that misses setup in functional mode at the slow corner, timed on a
@@ -353,7 +351,7 @@ path-table:
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of over 10,000 cells leaves them out, so they run apart, on one revision's
-# final layout as make signoff leaves it: make drc-extra DRC_REVISION=base, eco or fix.
+# final layout as make signoff leaves it: make drc-extra DRC_REVISION=base or eco.
 # Their parts run four at a time on one core each; on release 1.3's layouts the longest
 # part took over four and a half hours and a run held up to 18.5 GB (runs/017-drc.rst),
 # so start them with nothing large beside them. The memory samples and the summary go
@@ -368,34 +366,29 @@ drc-extra:
 include proofs/proofs.mk
 
 # CONTINUOUS INTEGRATION
-# Lock, design, bench, coverage, mutants and the planted faults by sign-off on the frozen
-# RTL, and design, bench and the planted faults on the patched RTL of the fix revision;
-# the fetch check on the RTL and the reset release proof with its twin; the full-size
-# flow through detailed routing and the final timing; the floorplan and scan check;
-# unrouted nets and loose supply pins; zero global routing overflow and the spare cell
-# groups, each with its twin; scan flush, reset from X and equivalence of the routed
-# netlist, each with its twin on a faulty copy; the ECO stage with its final timing,
-# change count (with its twin) and equivalence proof; the fix revision's metal-only
-# change with its timing and change count; sign-off's early run on the placed DEF; and
-# the slack of the three revisions and the router figures against signoff/pending.
-# Left out for time, and run by make signoff-eco and signoff-fix: coverage and mutants
-# on the patched RTL, the equivalence proof of the fix netlist, and the twins of the
-# proofs on the ECO and fix netlists.
+# Lock, design, bench, coverage, mutants and the planted faults by sign-off; the fetch
+# check on the RTL and the reset proofs with their twins; the full-size flow through
+# detailed routing and the final timing; the floorplan and scan check; unrouted nets and
+# loose supply pins; zero global routing overflow and the spare cell groups, each with
+# its twin; scan flush, reset from X and equivalence of the routed netlist, each with its
+# twin on a faulty copy; the ECO stage with its final timing, change count (with its
+# twin) and equivalence proof; sign-off's early run on the placed DEF; and the slack of
+# both revisions and the router figures against signoff/pending.
+# Left out for time, and run by make signoff-eco: the twins of the proofs on the ECO
+# netlist, and the scan flush and reset from X on the ECO netlist.
 # The RTL checks and the layout run side by side, and once the base layout stands, its
-# proofs beside the ECO stage, and the ECO netlist's proof beside the fix revision's
-# layout. Each part keeps its output together and runs one step at a time inside.
-.PHONY: ci ci-rtl ci-layout ci-base-proofs ci-eco ci-eco-proof ci-fix
+# proofs beside the ECO stage. Each part keeps its output together and runs one step at
+# a time inside.
+.PHONY: ci ci-rtl ci-layout ci-base-proofs ci-eco
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-rtl ci-layout
 	signoff run signoff/soapberry.toml --early $(PLACED_DEF) --out build/signoff/ci_early
-	python3 scripts/pending_check.py --eco --fix
-	@echo "CI: 16 passed, 0 failed"
+	python3 scripts/pending_check.py --eco
+	@echo "CI: 13 passed, 0 failed"
 
 ci-rtl:
 	signoff run signoff/soapberry.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_bench
-	$(MAKE) -j1 --no-print-directory fix-rtl
-	signoff run signoff/soapberry_fix.toml --only design,bench,faults --out build/signoff/ci_fix_bench
 	$(MAKE) -j1 --no-print-directory fetch-idle proofs proofs-broken
 
 ci-layout:
@@ -408,13 +401,6 @@ ci-base-proofs:
 
 ci-eco:
 	$(MAKE) -j1 --no-print-directory eco eco-timing eco-count eco-count-broken
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-eco-proof ci-fix
-
-ci-eco-proof:
 	$(MAKE) -j1 --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO)/equiv
-
-ci-fix:
-	$(MAKE) -j1 --no-print-directory fix-layout fix-timing fix-count
-
 
 include views/views.mk

@@ -67,7 +67,7 @@
       "+test=loops",
       "+test=hazards",
       "+test=modulo",
-      "+test=errors"
+      "+test=halt_cause +seed=7 +then=errors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,6 +10,7 @@ module soap_decode #(
   input  logic              halt_req,
   output logic              running,
   output logic              halted,
+  output logic              halt_cause,
   output logic              issue,
   output logic              err_bundle,
   output logic              err_write,
@@ -579,6 +580,15 @@ module soap_decode #(
       end else if (halt_begin) begin
         halting <= 1'b1;
       end
+    end
+  end
+
+  // The cause is taken when a halt begins and held for the status word until the next halt.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_cause <= 1'b0;
+    end else if (halt_begin) begin
+      halt_cause <= halt_req;
     end
   end
 

@@ -7,6 +7,7 @@ module soap_stream_out (
   input  logic        out_mem,
   input  logic [9:0]  out_word,
   input  logic [10:0] out_count,
+  input  logic        halt_cause,
   input  logic [15:0] status_flags,
   input  logic [31:0] run_cycles,
   output logic        out_busy,
@@ -93,7 +94,7 @@ module soap_stream_out (
   logic        push;
 
   assign push = push_data | push_status;
-  assign fifo_word = push_status ? {1'b1, 8'hA5, 8'h00, status_flags, run_cycles} : {1'b0, returned_data};
+  assign fifo_word = push_status ? {1'b1, 8'hA5, 7'h00, halt_cause, status_flags, run_cycles} : {1'b0, returned_data};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        entry_clk;

@@ -95,6 +95,7 @@ module soapberry #(
   logic [11:0] start_addr;
   logic        halt_req;
   logic        halted;
+  logic        halt_cause;
   logic        issue;
   logic        err_bundle;
   logic        err_write;
@@ -163,6 +164,7 @@ module soapberry #(
     .out_mem         (out_mem),
     .out_word        (out_word),
     .out_count       (out_count),
+    .halt_cause      (halt_cause),
     .status_flags    (status_flags),
     .run_cycles      (run_cycles),
     .out_busy        (out_busy),
@@ -282,6 +284,7 @@ module soapberry #(
     .halt_req        (halt_req),
     .running         (running),
     .halted          (halted),
+    .halt_cause      (halt_cause),
     .issue           (issue),
     .err_bundle      (err_bundle),
     .err_write       (err_write),

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Fails on negative slack or router violations of the flow, and with --eco and --fix of
-the ECO and fix revisions, that signoff/pending does not list."""
+"""Fails on negative slack or router violations of the flow, and with --eco of the ECO
+revision, that signoff/pending does not list."""
 import glob
 import re
 import sys
@@ -17,8 +17,6 @@ failures = []
 revisions = [("flow", "build/flow/final_timing_*.txt", "final_timing_")]
 if "--eco" in sys.argv[1:]:
     revisions.append(("eco", "build/eco/eco_timing_*.txt", "eco_timing_"))
-if "--fix" in sys.argv[1:]:
-    revisions.append(("fix", "build/fix/fix_timing_*.txt", "fix_timing_"))
 reports = []
 for prefix, pattern, stem in revisions:
     found_reports = sorted(glob.glob(pattern))

@@ -67,6 +67,22 @@ patch = "tests/faults/fetch_while_halted.patch"
 command = "make fetch-idle"
 says = "read while the core is halted"
 
+# The halt cause test must catch each of these.
+[[fault]]
+name = "halt_cause_inverted"
+patch = "tests/faults/halt_cause_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "halt_cause_meet"
+patch = "tests/faults/halt_cause_meet.patch"
+fails = "bench"
+
+[[fault]]
+name = "halt_cause_drain"
+patch = "tests/faults/halt_cause_drain.patch"
+fails = "bench"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -166,6 +166,7 @@ package soap_model_pkg;
     longint    line_events = 0;
     bit        run_length_known = 0;
     longint    last_run_length = 0;
+    bit        halt_cause = 0;        // HALT_REQ of the next status word
 
     // PARSER STATE
     int        packet_type = 0;
@@ -208,6 +209,7 @@ package soap_model_pkg;
       out_count = 0;
       flags = 0;
       running = 0;
+      halt_cause = 0;
       packet_remaining = 0;
       packet_discard = 0;
     endfunction
@@ -332,17 +334,31 @@ package soap_model_pkg;
         fault($sformatf("program did not halt within %0d bundles", budget));
         return;
       end
+      halt_cause = 0;
       halt_core();
     endfunction
 
     // A halt request lets the program run for the given number of bundles
     // and stops it there. The stop point is free, so the run length is left
     // unchecked and the program must leave the same state at every point.
+    // A HALT among those bundles came first and stays the cause.
     function void halt_request(int bundles = 4000);
       bit halted;
       if (!running) return;
       execute(bundles, halted);
       run_length_known = 0;
+      halt_cause = !halted;
+      halt_core();
+    endfunction
+
+    // A halt request after which the bundle that issues in the given cycle is the last. If
+    // that bundle holds the HALT, the request met it in decode and wins. A HALT that issued
+    // in an earlier cycle left the request nothing to stop.
+    function void halt_request_at(longint last_cycle);
+      bit halted;
+      if (!running) return;
+      execute(budget, halted, last_cycle);
+      halt_cause = !halted || last_issue == last_cycle;
       halt_core();
     endfunction
 
@@ -362,7 +378,7 @@ package soap_model_pkg;
       length = last_issue + 1;
       if (length > 64'hFFFF_FFFF) length = 64'hFFFF_FFFF;
       last_run_length = length;
-      status = {8'hA5, 8'h00, flags, length[31:0]};
+      status = {8'hA5, 7'h00, halt_cause, flags, length[31:0]};
       e.value = status;
       e.mask = run_length_known ? '1 : 64'hFFFF_FFFF_0000_0000;
       e.status = 1;
@@ -769,7 +785,8 @@ package soap_model_pkg;
       return -1;
     endfunction
 
-    function void execute(int limit, output bit halted);
+    // Bundles that would issue after last_cycle stay in decode and set no flag.
+    function void execute(int limit, output bit halted, input longint last_cycle = 64'h7FFF_FFFF_FFFF_FFFF);
       halted = 0;
       for (int count = 0; count < limit && !bad; count++) begin
         bundle_t bundle;
@@ -788,8 +805,10 @@ package soap_model_pkg;
         bit [11:0] last_parcel;
         bit [11:0] next_pc;
         bit taken = 0;
+        bit [15:0] flags_before;
         longint t;
 
+        flags_before = flags;
         decode(pc, bundle);
         if (bad) return;
 
@@ -855,6 +874,10 @@ package soap_model_pkg;
 
         // ISSUE CYCLE
         t = stall_until(next_issue, read_accumulate, read_other);
+        if (t > last_cycle) begin
+          flags = flags_before;
+          return;
+        end
         retire(t);
         for (int r = 0; r < 64; r++) begin
           if (read_accumulate[r] || read_other[r]) value[r] = read_reg(r, t);

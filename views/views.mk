@@ -2,7 +2,7 @@
 # A revision names its routed database, DEF, merged GDS and constraint folder. The views
 # go to build/views/REVISION and are rebuilt whole, never committed.
 VIEWS_REVISIONS ?= base
-VIEWS_ALL := base eco fix
+VIEWS_ALL := base eco
 VIEWS_HOME := $(BUILD)/views
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
@@ -22,11 +22,6 @@ VIEWS_DB_eco ?= $(BUILD)/eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.odb
 VIEWS_DEF_eco ?= $(BUILD)/eco/$(TOP)_eco.def
 VIEWS_GDS_eco ?= $(BUILD)/eco/$(TOP)_eco.gds
 VIEWS_SDC_eco ?= $(BUILD)/eco/constraints
-
-VIEWS_DB_fix ?= $(BUILD)/fix/flow/results/ihp-sg13g2/$(TOP)/fix/6_final.odb
-VIEWS_DEF_fix ?= $(BUILD)/fix/$(TOP)_fix.def
-VIEWS_GDS_fix ?= $(BUILD)/fix/$(TOP)_fix.gds
-VIEWS_SDC_fix ?= $(BUILD)/eco/constraints
 
 VIEWS_INPUTS = $(VIEWS_DB_$(1)) $(VIEWS_DEF_$(1)) $(VIEWS_GDS_$(1)) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(1))/$(mode).sdc)
