@@ -4,6 +4,7 @@
     "rtl/soap_clock_gate.sv",
     "rtl/soap_sync.sv",
     "rtl/soap_reset_sync.sv",
+    "rtl/soap_reset_clocked.sv",
     "rtl/soap_sram_sp.sv",
     "rtl/soap_sram_tp.sv",
     "rtl/soap_mac_lane.sv",

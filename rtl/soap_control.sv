@@ -2,6 +2,7 @@
 module soap_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,   // asserts at once, for done
   input  logic        csr_valid,
   input  logic [7:0]  csr_index,
   input  logic [31:0] csr_data,
@@ -147,7 +148,6 @@ module soap_control (
       out_word <= '0;
       out_count <= '0;
       status_flags <= '0;
-      done <= 1'b0;
     end else begin
       out_start <= halted;
       if (halted) begin
@@ -156,11 +156,18 @@ module soap_control (
         out_count <= out_count_reg;
         status_flags <= flags_next;
       end
-      if (halted) begin
-        done <= 1'b1;
-      end else if (start_accept) begin
-        done <= 1'b0;
-      end
+    end
+  end
+
+  // The port reset holds done low from the moment rst_n asserts, while the core reset
+  // reaches the rest of control at the clk edges after.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      done <= 1'b0;
+    end else if (halted) begin
+      done <= 1'b1;
+    end else if (start_accept) begin
+      done <= 1'b0;
     end
   end
 

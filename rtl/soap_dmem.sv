@@ -136,19 +136,17 @@ module soap_dmem (
   logic [1:0][8:0]  b_row;
   logic [1:0][63:0] b_din;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // No asynchronous clear here: a macro pin may change only at a clk edge. The core
+  // reset asserts at a clk edge and clears the enables at the next one, so an access
+  // that is already registered completes whole and no later one starts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_men  <= '0;
-      a_wen  <= '0;
-      a_ren  <= '0;
-      a_row  <= '0;
-      a_din  <= '0;
-      a_mask <= '0;
-      b_men  <= '0;
-      b_wen  <= '0;
-      b_ren  <= '0;
-      b_row  <= '0;
-      b_din  <= '0;
+      a_men <= '0;
+      a_wen <= '0;
+      a_ren <= '0;
+      b_men <= '0;
+      b_wen <= '0;
+      b_ren <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         for (int half = 0; half < 2; half++) begin
@@ -156,16 +154,21 @@ module soap_dmem (
           a_wen[bank][half] <= a_store && (|touch[bank][2*half +: 2]);
           a_ren[bank][half] <= a_load && (|touch[bank][2*half +: 2]);
         end
-        a_row[bank]  <= (a_first_bank == 1'(bank)) ? a_word[9:1] : a_next_word[9:1];
-        a_din[bank]  <= store_bits;
-        a_mask[bank] <= (a_first_bank == 1'(bank)) ? first_mask : second_mask;
-        b_men[bank]  <= (b_read && (b_rd_word[0] == 1'(bank)))
-                        || (b_write && (b_wr_word[0] == 1'(bank)));
-        b_wen[bank]  <= b_write && (b_wr_word[0] == 1'(bank));
-        b_ren[bank]  <= b_read && (b_rd_word[0] == 1'(bank));
-        b_row[bank]  <= b_read ? b_rd_word[9:1] : b_wr_word[9:1];
-        b_din[bank]  <= b_wr_data;
+        b_men[bank] <= (b_read && (b_rd_word[0] == 1'(bank)))
+                       || (b_write && (b_wr_word[0] == 1'(bank)));
+        b_wen[bank] <= b_write && (b_wr_word[0] == 1'(bank));
+        b_ren[bank] <= b_read && (b_rd_word[0] == 1'(bank));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      a_row[bank] <= (a_first_bank == 1'(bank)) ? a_word[9:1] : a_next_word[9:1];
+      a_din[bank] <= store_bits;
+      a_mask[bank] <= (a_first_bank == 1'(bank)) ? first_mask : second_mask;
+      b_row[bank] <= b_read ? b_rd_word[9:1] : b_wr_word[9:1];
+      b_din[bank] <= b_wr_data;
     end
   end
 

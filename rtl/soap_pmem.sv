@@ -22,10 +22,13 @@ module soap_pmem (
   logic         reread;
 
   // A program write only happens while the core is halted, so it simply takes the port.
+  // The core reset asserts at a clk edge and turns the enables off on this timed path,
+  // so the registers in front of the address and data pins, which its asynchronous
+  // clears reach later in that cycle, change only while the macros are disabled.
   assign macro_addr = load_valid ? load_half[9:1] : fetch_line;
-  assign macro_read = fetch_read & ~load_valid & ~reread;
-  assign half_write[0] = load_valid & ~load_half[0];
-  assign half_write[1] = load_valid & load_half[0];
+  assign macro_read = fetch_read & ~load_valid & ~reread & rst_n;
+  assign half_write[0] = load_valid & ~load_half[0] & rst_n;
+  assign half_write[1] = load_valid & load_half[0] & rst_n;
 
   // LINE HELD AT THE OUTPUTS
   // The macro outputs hold the last line read until the next read. A fetch of that same

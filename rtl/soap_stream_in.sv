@@ -3,7 +3,8 @@ module soap_stream_in (
   input  logic        fe_clk,
   input  logic        clk,
   input  logic        fe_rst_n,
-  input  logic        rst_n,
+  input  logic        core_rst_n,   // clk side, asserts and releases at clk edges
+  input  logic        port_rst_n,   // clk side, asserts at once, for sample_ready
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [63:0] sample_data,
@@ -32,31 +33,24 @@ module soap_stream_in (
   localparam int DEPTH = 8;
 
   // RESETS
-  // The FIFO pointers and words are cleared only while both resets are asserted, because
-  // clearing one side alone would corrupt the other side's view of the pointers. A reset
-  // of one side alone flushes the FIFO instead.
+  // The front end's own logic takes fe_rst_n through a synchronizer that asserts at
+  // once. The clk side takes the core reset, and sample_ready also clears at once on
+  // the port reset. No asynchronous clear is formed from both resets, since their
+  // overlap can be as short as the gap between two edges.
   logic fe_side_rst_n;
   logic clk_side_rst_n;
   logic either_rst_n;
-  logic both_rst_n;
-  logic read_enable;    // clk side out of both resets, FIFO not being flushed
+  logic read_enable;    // clk side out of reset, FIFO not being flushed
   logic write_enable;   // read_enable as seen in the fe_clk domain
 
-  assign either_rst_n = fe_side_rst_n & clk_side_rst_n;
-  assign both_rst_n = fe_side_rst_n | clk_side_rst_n;
+  assign clk_side_rst_n = core_rst_n;
+  assign either_rst_n = fe_side_rst_n & port_rst_n;
 
   soap_reset_sync u_fe_reset_sync (
     .clk       (fe_clk),
     .arst_n    (fe_rst_n),
     .test_mode (test_mode),
     .rst_n     (fe_side_rst_n)
-  );
-
-  soap_reset_sync u_clk_reset_sync (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .rst_n     (clk_side_rst_n)
   );
 
   soap_sync u_fe_reset_seen (
@@ -73,6 +67,43 @@ module soap_stream_in (
     .q     (write_enable)
   );
 
+  // POINTER CLEAR
+  // Each side clears its own pointer pair at its clock edges while it sees both
+  // resets asserted, so a short overlap clears a whole pair or none of it. A side that
+  // misses the overlap keeps its pair, and the read side then follows the write
+  // pointer while it flushes. The front end looks at its own reset through four
+  // stages, so that a read side that was just released has stopped reading, on fe_rst_n
+  // seen through its two stages, before the write pointer moves.
+  logic fe_clear_rst_n;
+  logic core_reset_seen_n;
+  logic fe_reset_level_n;
+  logic write_clear;
+  logic read_clear;
+
+  soap_reset_clocked #(.STAGES(4)) u_fe_clear_reset (
+    .clk       (fe_clk),
+    .arst_n    (fe_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (fe_clear_rst_n)
+  );
+
+  soap_sync u_core_reset_seen (
+    .clk   (fe_clk),
+    .rst_n (1'b1),
+    .d     (clk_side_rst_n),
+    .q     (core_reset_seen_n)
+  );
+
+  soap_sync u_fe_reset_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fe_rst_n),
+    .q     (fe_reset_level_n)
+  );
+
+  assign write_clear = !fe_clear_rst_n && !core_reset_seen_n;
+  assign read_clear = !clk_side_rst_n && !fe_reset_level_n;
+
   // POINTER CROSSINGS
   logic [3:0] write_bin;
   logic [3:0] write_gray;
@@ -83,14 +114,14 @@ module soap_stream_in (
 
   soap_sync #(.WIDTH(4)) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (both_rst_n),
+    .rst_n (1'b1),
     .d     (write_gray),
     .q     (write_gray_seen)
   );
 
   soap_sync #(.WIDTH(4)) u_read_pointer_sync (
     .clk   (fe_clk),
-    .rst_n (both_rst_n),
+    .rst_n (1'b1),
     .d     (read_gray),
     .q     (read_gray_seen)
   );
@@ -182,26 +213,22 @@ module soap_stream_in (
   end
 
   // FIFO WRITE SIDE (fe_clk)
-  // The write is registered once more in flops that fe_rst_n alone leaves alone. Its
-  // assertion can then upset at most the single write_go bit, never the pointer pair,
-  // which is not reset by fe_rst_n alone and must stay coherent across it.
+  // The write is registered once more, in flops without a reset. A front-end reset
+  // can then upset at most the single write_go bit, and the pointer pair changes only
+  // at fe_clk edges, by one step or by the clear.
   logic [63:0] fifo_mem [DEPTH];
 
-  always_ff @(posedge fe_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      write_go <= 1'b0;
-      write_word <= '0;
+  always_ff @(posedge fe_clk) begin
+    write_go <= fifo_write;
+    if (fifo_write) begin
+      write_word <= (skid_count != 2'd0) ? skid_data[0] : capture_data;
+    end
+    if (write_clear) begin
       write_bin <= '0;
       write_gray <= '0;
-    end else begin
-      write_go <= fifo_write;
-      if (fifo_write) begin
-        write_word <= (skid_count != 2'd0) ? skid_data[0] : capture_data;
-      end
-      if (write_go) begin
-        write_bin <= write_bin + 4'd1;
-        write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
-      end
+    end else if (write_go) begin
+      write_bin <= write_bin + 4'd1;
+      write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
     end
   end
 
@@ -219,20 +246,16 @@ module soap_stream_in (
       .gclk        (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge both_rst_n) begin
-      if (!both_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= write_word;
-      end
+    always_ff @(posedge entry_clk) begin
+      word <= write_word;
     end
 
     assign fifo_mem[entry] = word;
   end
 
   // FIFO READ SIDE (clk)
-  // While either reset is seen here the read pointer follows the synchronized write
-  // pointer, which discards every word in the FIFO.
+  // While the clk side is in reset or flushing, the read pointer follows the
+  // synchronized write pointer, which discards every word in the FIFO.
   logic [3:0]  write_bin_seen;
   logic        fifo_empty;
   logic        pop;
@@ -246,8 +269,8 @@ module soap_stream_in (
   assign pop = read_enable & ~fifo_empty & (~word_valid | take);
   assign read_bin_next = read_enable ? read_bin + 4'(pop) : write_bin_seen;
 
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
       read_bin <= '0;
       read_gray <= '0;
     end else begin

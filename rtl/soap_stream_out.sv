@@ -2,6 +2,7 @@
 module soap_stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,   // asserts at once, for result_valid
   input  logic        scan_en,
   input  logic        out_start,
   input  logic        out_mem,
@@ -137,7 +138,6 @@ module soap_stream_out (
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      result_valid <= 1'b0;
       result_last <= 1'b0;
       result_data <= '0;
       out_busy <= 1'b0;
@@ -147,7 +147,6 @@ module soap_stream_out (
       end
       if (load) begin
         read_ptr <= read_ptr_after;
-        result_valid <= have_word;
         result_last <= fifo_mem[read_ptr[2:0]][64];
         result_data <= fifo_mem[read_ptr[2:0]][63:0];
       end
@@ -156,6 +155,16 @@ module soap_stream_out (
       end else if (load) begin
         out_busy <= busy_after;
       end
+    end
+  end
+
+  // The port reset holds the valid flag low from the moment rst_n asserts, while the
+  // core reset reaches the rest of the engine at the clk edges after.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      result_valid <= 1'b0;
+    end else if (load) begin
+      result_valid <= have_word;
     end
   end
 

@@ -27,14 +27,25 @@ module soapberry #(
 
   assign unused_scan = ^scan_in;
 
-  // CORE RESET
+  // RESETS
+  // The core reset asserts and releases at clk edges, so that no register in front of a
+  // macro pin changes between two edges. The port reset asserts at once and clears only
+  // the flags that must fall while rst_n is low.
   logic core_rst_n;
+  logic port_rst_n;
 
-  soap_reset_sync u_core_reset (
+  soap_reset_clocked u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  soap_reset_sync u_port_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (port_rst_n)
   );
 
   // INPUT STREAM
@@ -65,7 +76,8 @@ module soapberry #(
     .fe_clk          (fe_clk),
     .clk             (clk),
     .fe_rst_n        (fe_rst_n),
-    .rst_n           (rst_n),
+    .core_rst_n      (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .sample_data     (sample_data),
@@ -115,6 +127,7 @@ module soapberry #(
   soap_control u_control (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .csr_valid    (csr_valid),
     .csr_index    (csr_index),
     .csr_data     (csr_data),
@@ -159,6 +172,7 @@ module soapberry #(
   soap_stream_out u_stream_out (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .out_start       (out_start),
     .out_mem         (out_mem),
