@@ -414,14 +414,13 @@ Reset sequence
 1. At power-up assert ``rst_n`` and ``fe_rst_n``, with both clocks running,
    for at least 8 cycles of ``clk`` and 8 of ``fe_clk``, whichever is longer
    (82 ns in functional operation).
-2. Release them in either order. Each is released inside the block through
-   a two-stage synchronizer in every domain that it resets, so the release
-   needs no timing relation to either clock.
+2. Release them in either order. Each reaches every domain that it resets
+   through synchronizers, so neither edge needs a timing relation to either
+   clock.
 3. ``sample_ready`` rises once both releases have reached the ``fe_clk``
    domain. The block then takes a program packet on the sample stream and
    waits for a start.
 
-After ``rst_n`` alone, ``sample_ready`` stays low until ``fe_rst_n`` has also
-been asserted and released, so the stream restarts on a packet boundary. The
-interface specification gives the rest. In scan shift the resets follow the
-rule under Clocks and resets.
+A reset of one domain alone, and when ``sample_ready`` rises after it, follow
+the interface specification, section Resets. In scan shift the resets follow
+the rule under Clocks and resets.

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 130 MHz (7.69 ns)
+     - main clock, 140 MHz (7.14 ns)
    * - ``fe_clk``
      - in
      - 1
@@ -111,9 +111,15 @@ the ``fe_clk`` registers and chains 0 to 6 the ``clk`` registers.
 Resets
 ------
 
-Both resets assert asynchronously and are released inside the block through a
-two-stage synchronizer in each clock domain that they reset. Both clocks must
-run during every reset.
+Both resets may assert and release at any time, and both clocks must run
+during every reset. The ports react at once: a reset that clears
+``sample_ready``, ``result_valid`` or ``done`` pulls it low as soon as it
+asserts. Inside the block, ``rst_n`` reaches the ``clk`` domain through a
+two-stage synchronizer, so the core is cleared at the second rising edge of
+``clk`` after ``rst_n`` falls and released at the second rising edge after it
+rises. ``fe_rst_n`` clears the front end at once, is released through a
+two-stage synchronizer in ``fe_clk``, and reaches the ``clk`` domain through
+two more stages.
 
 .. list-table::
    :header-rows: 1
@@ -133,24 +139,33 @@ run during every reset.
      - core, data registers, AGU registers, control registers, error flags,
        memories, result stream
 
+Until the core reset takes effect the core runs on: bundles may still issue,
+the result engine may read, and the parser may take words from the input FIFO
+and write them. A memory access that is under way at that edge completes
+whole, none starts after it, and no other word of any memory changes, so
+``rst_n`` at any time leaves every memory word either as it was or as a whole
+access left it.
+
 Minimum length: a reset must stay asserted for at least 8 cycles of ``clk``
 and 8 cycles of ``fe_clk``, whichever is longer (82 ns in functional
-operation, 320 ns with both clocks at 40 ns). That covers the two-stage
-release synchronizers, the flush of the input FIFO, and pointer updates that
-are still crossing when the reset asserts.
+operation, 320 ns with both clocks at 40 ns). That covers the synchronizers,
+the clear of the input FIFO's pointers, and pointer updates that are still
+crossing when the reset asserts.
 
 Ports in reset:
 
 * ``sample_ready`` is low while either reset is asserted, and until both
-  synchronized releases have reached the ``fe_clk`` domain.
+  synchronized releases have reached the ``fe_clk`` domain. Unless it is
+  held low as below, it rises at most 4 cycles of ``clk`` plus 5 cycles of
+  ``fe_clk`` after the later release (79 ns at the rated clocks).
 * ``result_valid`` is low while ``rst_n`` is asserted, and after release
   until the result engine has a word.
 * ``done`` is low while ``rst_n`` is asserted and after its release.
 
 After ``rst_n`` alone, the input stream must restart on a packet boundary.
-If ``sample_ready`` has been high since the last ``fe_rst_n`` release,
-``sample_ready`` stays low after ``rst_n`` until ``fe_rst_n`` has been
-asserted and released. If ``sample_ready`` has not been high since then (at
+If ``sample_ready`` has been high at a rising edge of ``fe_clk`` since the
+last ``fe_rst_n`` release, ``sample_ready`` stays low after ``rst_n`` until
+``fe_rst_n`` has been asserted and released. If ``sample_ready`` has not been high since then (at
 power-up both resets are asserted, and ``fe_rst_n`` may be released before or
 after ``rst_n``), ``sample_ready`` rises as soon as both domains are out of
 reset. The lock is held in the ``fe_clk`` domain.
@@ -162,7 +177,7 @@ in the ``clk`` domain either completes whole or does not happen at all (the
 order against the reset is free), because the reset reaches the parser only
 through a synchronizer and clears it synchronously.
 
-With ``test_mode`` high the release synchronizers are bypassed, so that the
+With ``test_mode`` high the reset synchronizers are bypassed, so that the
 resets act directly.
 
 Input stream packets
@@ -195,7 +210,8 @@ The input stream carries packets. A packet is one header word followed by
    * - 1
      - program
      - first half-line index, [9:0]
-     - 64 bits of program, written to consecutive half-lines
+     - 64 bits of program, written to consecutive half-lines; half-line h
+       holds parcel addresses 4h to 4h+3, parcel 4h+j in bits [16j+15:16j]
    * - 2
      - X data
      - first 64-bit word of X memory, [9:0]
@@ -206,10 +222,13 @@ The input stream carries packets. A packet is one header word followed by
      - 64 bits written to consecutive words
    * - 4
      - register write
-     - first control register index, [7:0]
-     - bits [31:0] written to consecutive control registers
+     - first control register index, [7:0], wrapping from 255 to 0
+     - bits [31:0] written to consecutive control registers, bits [63:32]
+       ignored
 
-Addresses wrap within their memory (1024 half-lines or words). A header of
+Address bits above each type's field are ignored. Addresses wrap within
+their memory (1024 half-lines or words), and a register write that runs past
+index 255 goes on at ``CTRL``. A header of
 any other type sets ``ERR_PACKET``, and its ``count`` payload words are read
 and discarded. A register write to an index that is not in the table below
 sets ``ERR_PACKET`` and changes nothing.
@@ -275,7 +294,8 @@ is ignored and sets ``ERR_START``.
 
 ``CTRL`` bit 1 (halt request) while the core runs stops it between two
 bundles. Which bundle is the last to issue is free, but every bundle either
-completes whole or does not issue. A halt request while halted does nothing.
+completes whole or does not issue. A halt request can stop a run before its
+first bundle issues. A halt request while halted does nothing.
 If one write sets bits 0 and 1, bit 1 is applied first. The start of that write
 then waits in the parser until the core has halted and the status word of the
 stopped run has been sent, so it starts the next run and sets no
@@ -305,14 +325,14 @@ the status word is sent.
    * - [55:49]
      - 0
    * - 48
-     - 0 in revisions ``soapberry`` and ``soapberry_eco``; ``HALT_REQ`` in
-       revision ``soapberry_fix`` (below)
+     - ``HALT_REQ``, the halt cause (below)
    * - [47:32]
      - error and lane flags, as in the table below
    * - [31:0]
      - run length: issue cycles from the first bundle of the run to the last
        bundle that issued, both included, so that stalls and branch bubbles
-       count; saturates at 0xFFFFFFFF
+       count; saturates at 0xFFFFFFFF; 0 when a halt request stopped the run
+       before its first bundle issued
 
 .. list-table:: Flags
    :header-rows: 1
@@ -368,11 +388,10 @@ none.
 the next start is accepted. The core is halted once the last issued bundle
 has completed every stage.
 
-Halt cause (revision ``soapberry_fix``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Halt cause
+~~~~~~~~~~
 
-Revision ``soapberry_fix`` changes one field of the status word: bit 48 is
-``HALT_REQ``. Nothing else at the ports changes, and bits [55:49] stay 0.
+Bit 48 of the status word is ``HALT_REQ``, and bits [55:49] are 0.
 
 * ``HALT_REQ`` is 1 when the run that the status word closes was stopped by a
   halt request (``CTRL`` bit 1), and 0 when a ``HALT`` word stopped it.
@@ -385,7 +404,7 @@ Revision ``soapberry_fix`` changes one field of the status word: bit 48 is
   issues and completes whole.
 * A halt request that arrives after a ``HALT`` word has issued, while the
   core drains its pipeline, changes nothing: ``HALT_REQ`` is 0. A halt request
-  while halted does nothing, as in every revision.
+  while halted does nothing.
 * The cause register resets to 0 (``rst_n``). Since a status word is sent only
   after a halt, and every halt writes the cause, no status word shows the
   reset value.
@@ -404,8 +423,9 @@ Memories
 Program memory holds 512 lines of 128 bits (8 KB). A line holds eight 16-bit
 parcels, parcel p in bits [16p+15:16p]. A parcel address is 12 bits, the line
 in [11:3] and the parcel in [2:0]. A half-line is 64 bits, parcels 0 to 3 or 4
-to 7. The program memory is read only by fetch and written only by program
-packets.
+to 7. Fetch goes on from parcel 4095 to parcel 0, so a bundle can cross from
+line 511 to line 0. The program memory is read only by fetch and written only
+by program packets.
 
 X and Y memory each hold 1024 words of 64 bits (8 KB). Word w lies in bank
 w[0], at row w[9:1]. Halfword h of word w has halfword address 4w+h, and
@@ -543,7 +563,8 @@ A bundle has at most one word in each of the slots X, Y, control, setup X,
 setup Y, and lane 0 to 3. A quad operation takes all four lane slots. Pads
 may appear anywhere and any number of times. A word for a slot already taken
 in the bundle, and any reserved encoding, is ignored and sets ``ERR_BUNDLE``.
-A word with a reserved encoding takes no slot, so a later word for the same
+An ignored word still ends the bundle when its ``E`` bit is set. A word with a
+reserved encoding takes no slot, so a later word for the same
 slot in the bundle is used.
 If no word ends the bundle within eight parcels, the bundle ends after the
 eighth parcel (a 32-bit word that would cross it is dropped) and
@@ -622,10 +643,16 @@ Lane operation (W=1, class 00)
 ``a.h * b.h`` is the signed 16-bit half ``ah`` of register ``a`` times the
 signed half ``bh`` of register ``b``, a 32-bit product sign-extended to 40
 bits. MAC, MSU, ADD and SUB set the lane's ``OVF`` flag when the 40-bit signed
-sum overflows.
+sum overflows. Fields that a function does not use (``b`` and ``bh`` of MOV,
+``ah`` and ``bh`` of ADD, SUB, SHIFT and MOV) are ignored: they read no
+register, set no flag and cause no stall. The same holds for bits [11:0] of a
+pad.
 
 ``post`` is applied to the result after the function: 0 none, 1 round, 2
 saturate, 3 round then saturate. Round adds 0x8000 and clears bits [15:0].
+The rounding add wraps at 40 bits like every result, so a value within 0x8000
+of the top of the range rounds to -2^39, and round then saturate gives the
+negative limit.
 Saturate clips the 40-bit value to the range -2^31 to 2^31-1, sign-extended,
 and sets the lane's ``SAT`` flag when it clips.
 
@@ -697,8 +724,9 @@ A store with ``rs`` of 0 writes bits [15:0] of the register to halfword
 ``An`` and bits [31:16] to the next halfword, which lies in the next word
 when ``An mod 4`` is 3 (the next-word rule above applies). A store with
 ``rs`` of 1 writes one halfword: the register rounded (add 0x8000), shifted
-right arithmetically by 16 and saturated to -32768 to 32767. Saturation in a
-store sets no flag.
+right arithmetically by 16 and saturated to -32768 to 32767. The rounding add
+wraps at 40 bits, so a value within 0x8000 of the top of the range stores
+-32768. Saturation in a store sets no flag.
 
 Short control (W=0, class 10): [11:0] of 0 is NOP, 1 is HALT, other values
 are reserved.
@@ -755,14 +783,19 @@ accumulate operation and the bundle reads that register only as the
 accumulate operand of its own lane operations, it issues without a stall and
 takes the forwarded value. A rounded, saturated or shifted result, and any
 result read as a multiplier operand, ``R[b]`` of ADD or SUB, store data or a
-branch condition, therefore waits up to three cycles. This stall is the only
-interlock.
+branch condition, therefore waits up to three cycles. A read of a register
+beyond ``NUM_DATA_REGS`` waits for no write. An ignored slot word, and the X
+store that a register branch drops, read no register and cause no stall.
 
 Register write order. A register read gives the value of the youngest of the
 writes it can see (lane results of every older bundle, and loads as above). Two
 operations of one bundle that write one register set ``ERR_WRITE``. The stated
 winner is the lane operation over a load, the Y load over the X load, and the
-higher lane over the lower.
+higher lane over the lower. Of two lane operations of one bundle that write
+one register, the winner counts as the youngest writer for forwarding. Writes
+to a register beyond ``NUM_DATA_REGS`` set no ``ERR_WRITE``, and a lane
+operation whose destination lies there still sets its lane's ``SAT`` and
+``OVF``.
 
 Memory order. Every port-A access, load or store, takes place at one fixed
 stage, in program order. A load in a bundle after a store sees the store, on

@@ -6,7 +6,7 @@ narrowband base-station baseband chip, which carries two of them. It is a
 quad-MAC VLIW processor with 8 KB of program memory and two 8 KB data
 memories, fed by a 64-bit sample stream on the front-end clock and emptied by
 a 64-bit result stream on the main clock. It is built in IHP SG13G2 as one flat
-hardened level, ``soapberry``, at 130 MHz. The programmer's view, the ports,
+hardened level, ``soapberry``, at 140 MHz. The programmer's view, the ports,
 the packets and every collision rule are in the interface specification
 (``doc/interface.rst``). This note covers the implementation: the
 pipeline, memories, clocks and resets, floorplan, power grid, test and the
@@ -28,7 +28,7 @@ Targets
    * - main clock ``clk``
      - 140 MHz (7.14 ns) from release 1.4, 130 MHz (7.69 ns) up to release
        1.3, at slow 1.08 V 125 C with 5% OCV, setup uncertainty 230 ps, hold
-       uncertainty 40 ps (60 ps in the ECO and fix revisions)
+       uncertainty 40 ps (60 ps in the ECO revision)
    * - front-end clock ``fe_clk``
      - 98.304 MHz (10.172 ns), asynchronous to ``clk``, setup uncertainty
        300 ps
@@ -268,17 +268,37 @@ run on ``fe_clk``. The crossing is an asynchronous FIFO with Gray pointers
 through ``soap_sync``, bounded by ``set_max_delay`` of one ``clk`` period and
 free of hold checks.
 
-Each reset asserts asynchronously and is released through its own
-synchronizer. In the ``fe_clk`` domain the raw reset clears only
-``sample_ready`` at once. The rest of the front end, and in the ``clk`` domain
-the parser and the FIFO's read side, are cleared synchronously from a
-synchronized copy, because an asynchronous clear of the parser's write enable
-and address could corrupt a write into logic that stays out of reset. The FIFO
-is flushed by setting its read pointer to the synchronized write pointer,
-never by resetting one pointer alone. The minimum reset length of 8 cycles of
-the slower clock covers the two synchronizer stages in each domain, the
-pointer updates still crossing, and the flush. The reset rules seen at the
-ports are in the interface specification, Resets.
+The core reset asserts and releases at ``clk`` edges. ``rst_n`` passes two
+stages without a clear (``soap_reset_clocked``), and every ``clk`` register
+keeps its asynchronous clear, driven from the last stage, so a clear lands
+right after an edge. A memory macro may see a pin change only at an edge, so
+the data memories' macro input registers have no asynchronous clear: their
+enables clear synchronously at the edge after the core reset asserts, which
+lets an access already registered complete whole, and their address, data and
+mask registers are not reset. The program memory's pins come from fetch and
+the parser through a multiplexer, so its enables are gated by the core reset on
+a timed path, and its address and data change under the clears only while the
+macros are disabled. The ports must fall while a reset is asserted, so
+``result_valid`` and ``done`` take a second synchronizer that asserts at once
+and releases in two stages (``soap_reset_sync``), and so does
+``sample_ready`` in ``fe_clk``.
+
+The front end takes ``fe_rst_n`` through a synchronizer that asserts at once.
+In the ``clk`` domain the parser and the FIFO's read side are cleared
+synchronously from a synchronized copy, because an asynchronous clear of the
+parser's write enable and address could corrupt a write into logic that stays
+out of reset. The FIFO is flushed by setting its read pointer to the
+synchronized write pointer. No asynchronous clear is formed from both resets,
+because their overlap can be as short as the gap between two edges and a
+short pulse would clear part of a pointer pair. Each side instead clears its
+own pointer pair at its own edges while it sees both resets asserted, the
+front end through four stages of its reset so that a read side released just
+before has stopped reading on ``fe_rst_n`` seen through two stages. A side
+that misses a short overlap keeps its pair, and the read side follows the
+write pointer while it flushes. The minimum reset length of 8 cycles of the
+slower clock covers the synchronizers in each domain, the pointer clears and
+the updates still crossing, and the flush. The reset rules seen at the ports
+are in the interface specification, Resets.
 
 Clock gating is explicit through ``soap_clock_gate`` (``sg13g2_slgcp_1``,
 test enable on ``scan_en``): one gate for each data register, and gates for
@@ -314,7 +334,7 @@ The port budgets are derived under Port budgets above.
      - case analysis
      - read by
    * - ``flow``
-     - ``clk`` 7.69 ns, ``fe_clk`` 10.172 ns
+     - ``clk`` 7.14 ns, ``fe_clk`` 10.172 ns
      - none, and ``scan_en`` and ``test_mode`` are timed as ``clk`` inputs
      - synthesis and layout
    * - ``func``
@@ -327,12 +347,14 @@ The port budgets are derived under Port budgets above.
      - sign-off
 
 The case analysis on ``test_mode`` decides how far each reset reaches. At 0
-the raw reset reaches only the asynchronous clears of its own two-stage
-synchronizers, and ``fe_rst_n`` also the first stage of the synchronizer that
-carries it into ``clk`` as data. At 1 the bypass multiplexer in
-``soap_reset_sync`` hands the raw reset to the whole domain, so ``rst_n``
-drives the reset pin of every ``clk`` register and, through the combined
-resets of the input FIFO, part of its ``fe_clk`` side.
+``rst_n`` reaches the first stage of the core reset synchronizer
+(``soap_reset_clocked``, as data) and the asynchronous clears of the port
+reset synchronizer (``soap_reset_sync``). ``fe_rst_n`` reaches the clears of
+the front end's own synchronizer, the first stage of its four-stage clocked
+copy, and the first stages of the two synchronizers that carry it into
+``clk`` as data. At 1 the bypass multiplexers hand the raw resets to the whole
+of each domain, so ``rst_n`` drives the reset pin of every ``clk`` register
+and, through the clear of ``sample_ready``, one ``fe_clk`` register.
 
 Exceptions
 ~~~~~~~~~~
@@ -359,7 +381,7 @@ same start.
      - backed by
    * - port ``rst_n``
      - every pin it reaches
-     - ``set_max_delay -ignore_clock_latency 7.69``
+     - ``set_max_delay -ignore_clock_latency 7.14``
      - 6
      - 8,936
      - asynchronous input, bounded to one ``clk`` period
@@ -374,7 +396,7 @@ same start.
        ``shift`` (both below)
    * - port ``fe_rst_n``
      - every pin it reaches
-     - ``set_max_delay -ignore_clock_latency 7.69``
+     - ``set_max_delay -ignore_clock_latency 7.14``
      - 4
      - 813
      - asynchronous input, bounded to one ``clk`` period
@@ -388,7 +410,7 @@ same start.
      - as for ``rst_n``
    * - clock ``clk``
      - clock ``fe_clk``
-     - ``set_max_delay -ignore_clock_latency 7.69``
+     - ``set_max_delay -ignore_clock_latency 7.14``
      - 599
      - 599
      - asynchronous clocks, Gray pointers through two-stage synchronizers
@@ -402,7 +424,7 @@ same start.
      - crossings check, bench reset runs
    * - clock ``fe_clk``
      - clock ``clk``
-     - ``set_max_delay -ignore_clock_latency 7.69``
+     - ``set_max_delay -ignore_clock_latency 7.14``
      - 85
      - 85
      - pointers and FIFO words bounded to one ``clk`` period
@@ -521,7 +543,7 @@ set this rule for shift: ``rst_n`` and ``fe_rst_n`` change at least 10 ns (a
 quarter of the shift period) away from every rising edge of ``clk`` and
 ``fe_clk``. A tester that drives both clocks in phase meets it by changing the
 resets at the falling edge. Removal then gains the 10 ns, and recovery holds
-because the reset reaches every pin within the 7.69 ns bound of its maximum
+because the reset reaches every pin within the 7.14 ns bound of its maximum
 delay, which the slack check meets. The same rule covers the reset paths into
 the other clock in ``shift`` (594 and 17 endpoints), which the crossings check
 does not search, since it takes ``shift`` as a mode that only shifts.
