@@ -63,6 +63,7 @@ module soap_decode #(
   output logic [1:0][15:0]  agu_setup_value,
 
   // DATA MEMORIES
+  input  logic [1:0]        port_b_stall,    // ID
   output logic [1:0]        mem_load,        // RR
   output logic [1:0]        mem_store,       // RR
   output logic [1:0]        mem_round,       // RR
@@ -477,7 +478,8 @@ module soap_decode #(
   // cycles until the target reaches ID.
   logic halt_begin;
 
-  assign issue = running && !halting && id_valid && !stall && !branch_taken && (branch_wait == 2'd0);
+  assign issue = running && !halting && id_valid && !stall && !(|port_b_stall)
+                 && !branch_taken && (branch_wait == 2'd0);
   assign id_accept = issue;
   assign halt_begin = running && !halting && ((issue && halt_word) || halt_req);
 

@@ -25,7 +25,8 @@ module soap_dmem (
   input  logic [9:0]  b_rd_word,
   output logic        b_rd_ready,
   output logic        b_rd_data_valid,
-  output logic [63:0] b_rd_data
+  output logic [63:0] b_rd_data,
+  output logic        b_stall
 );
 
   // PORT A ACCESS
@@ -120,6 +121,24 @@ module soap_dmem (
   assign b_wr_ready = !b_rd_valid && !b_held[1];
   assign b_read = b_rd_valid && b_rd_ready;
   assign b_write = b_wr_valid && b_wr_ready;
+
+  // PORT B WAIT BOUND
+  // A request held four cycles in a row raises b_stall for one cycle, in which decode issues
+  // nothing. Port A is then idle in the cycle after, so port B waits at most 5 cycles.
+  logic       b_waiting;
+  logic [1:0] wait_count;
+
+  assign b_waiting = (b_rd_valid || b_wr_valid) && !b_read && !b_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      b_stall    <= 1'b0;
+    end else begin
+      wait_count <= b_waiting ? wait_count + 2'd1 : 2'd0;
+      b_stall    <= b_waiting && (wait_count == 2'd3);
+    end
+  end
 
   // MACRO INPUT REGISTERS
   // Port A loads these at the end of RR and the macros take them at the end of EX1.
