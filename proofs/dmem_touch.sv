@@ -23,6 +23,7 @@ module dmem_touch (
   logic        b_rd_ready;
   logic        b_rd_data_valid;
   logic [63:0] b_rd_data;
+  logic        b_stall;
 
   // Every other port takes the signal of its name, so a port added to the unit stops the
   // proof here rather than being left free.
@@ -98,7 +99,8 @@ module dmem_touch (
 
   // MEMORY REFERENCE
   // Content of the watched word as the macros should hold it. An access in cycle t reaches
-  // the macros at the edge ending t+1, on both ports, unless a reset cuts it off.
+  // the macros at the edge ending t+1, on both ports, unless the reset is asserted at the
+  // edge ending t. Once registered it completes, also in reset.
   logic [63:0]      word_content;
   logic [3:0]       pending_mask;
   logic [3:0][15:0] pending_halves;
@@ -111,12 +113,10 @@ module dmem_touch (
     pending_stream <= rst_n && b_wr_valid && b_wr_ready && (b_wr_word == watched_word);
     pending_stream_data <= b_wr_data;
 
-    if (rst_n) begin
-      for (int half = 0; half < 4; half++) begin
-        if (pending_mask[half]) word_content[16*half +: 16] <= pending_halves[half];
-      end
-      if (pending_stream) word_content <= pending_stream_data;
+    for (int half = 0; half < 4; half++) begin
+      if (pending_mask[half]) word_content[16*half +: 16] <= pending_halves[half];
     end
+    if (pending_stream) word_content <= pending_stream_data;
   end
 
   // LOAD REFERENCE
@@ -171,6 +171,9 @@ module dmem_touch (
     if (!started) begin
       assume (!rst_n);
       assume (word_content == macro_content);
+      // the macro enables have no asynchronous clear, so the run starts one edge into reset
+      assume (dut.a_men == '0 && dut.b_men == '0);
+      assume (pending_mask == '0 && !pending_stream);
     end
 
     // one access at a time on port A, and a next word that is used lies in the other bank

@@ -82,6 +82,8 @@ module pmem_hold (
 
     // a program write comes only while the core is halted, when fetch reads nothing
     assume (!(fetch_read && load_valid));
+    // the parser and fetch share the core reset, so neither asks for the macros in reset
+    if (!rst_n) assume (!load_valid && !fetch_read);
 
     // fetch marks a line issued from its next-line register as sequential
     if (fetch_sequential) assume (fetch_line == fetch_next_line);
