@@ -787,6 +787,10 @@ branch condition, therefore waits up to three cycles. A read of a register
 beyond ``NUM_DATA_REGS`` waits for no write. An ignored slot word, and the X
 store that a register branch drops, read no register and cause no stall.
 
+Port-B hold. No bundle issues in the cycle of a port-B hold (section Data
+memory), which counts like a stall cycle for every rule here. This hold and
+the lane-result stall are the only interlocks.
+
 Register write order. A register read gives the value of the youngest of the
 writes it can see (lane results of every older bundle, and loads as above). Two
 operations of one bundle that write one register set ``ERR_WRITE``. The stated
@@ -861,8 +865,14 @@ reads). Each memory has its own port B.
   word.
 * A load or store that touches both banks (an unaligned window, or a 32-bit
   store at a halfword address of 3 mod 4) holds off port B on either word.
-* A program that uses one row of a macro on port A in every cycle holds port B
-  off for as long as it does so. The core never waits for port B.
+* Port B waits at most 5 cycles. When port A has held off a port-B access in
+  4 cycles in a row, no bundle issues in the next cycle (the port-B hold), so
+  port A makes no access in the cycle after it, and port B takes the word then
+  at the latest. A program that uses one word on port A in every cycle
+  therefore loses one issue cycle for each port-B access that meets it, and
+  such an access lands in the middle of the program's run: loads that issue
+  after it see the new word. A port-B access that waits 1 to 3 cycles costs the
+  core nothing, and a run that gets no port-B traffic never holds.
 * The result engine and an input data packet on the same memory: the result
   engine's read goes first and the input write waits a cycle.
 
