@@ -168,6 +168,12 @@ package soap_model_pkg;
     longint    last_run_length = 0;
     bit        halt_cause = 0;        // HALT_REQ of the next status word
 
+    // PORT B LANDING
+    longint    landing_after = -1;    // bundles of the run before the bubble, -1 for none
+    int        landing_memory = 0;
+    int        landing_word = 0;
+    bit [63:0] landing_value = 0;
+
     // PARSER STATE
     int        packet_type = 0;
     int        packet_remaining = 0;
@@ -210,6 +216,7 @@ package soap_model_pkg;
       flags = 0;
       running = 0;
       halt_cause = 0;
+      landing_after = -1;
       packet_remaining = 0;
       packet_discard = 0;
     endfunction
@@ -307,6 +314,17 @@ package soap_model_pkg;
       endcase
     endfunction
 
+    // An input write that port A holds off until the core gives way lands in a bubble of one
+    // issue cycle. It is placed after the given number of bundles of the running program, so
+    // that the bundles before it see the old word, those after it the new one, and every
+    // distance counts the bubble.
+    function void land_write(int memory, int w, bit [63:0] value, longint after_bundles);
+      landing_after = after_bundles;
+      landing_memory = memory;
+      landing_word = w % 1024;
+      landing_value = value;
+    endfunction
+
     // RUN CONTROL
     function void start_run();
       running = 1;
@@ -368,6 +386,7 @@ package soap_model_pkg;
       expect_word_t e = '{default: 0};
       drain();
       running = 0;
+      landing_after = -1;
       for (int i = 0; i < out_count; i++) begin
         int w = (out_addr[9:0] + i) % 1024;
         e.value = out_addr[10] ? ymem[w] : xmem[w];
@@ -1072,6 +1091,13 @@ package soap_model_pkg;
             end
           end
           if (jumped) sequential = 0;
+        end
+
+        // PORT B BUBBLE
+        if (bundles_issued == landing_after) begin
+          poke_word(landing_memory, landing_word, landing_value);
+          next_issue++;
+          landing_after = -1;
         end
         pc = next_pc;
       end

@@ -944,11 +944,63 @@ module soapberry_tb;
     while ($realtime < start_time + after_cycles * clk_period) @(posedge clk);
   endtask
 
+  // A deferred run whose held input write landed in a bubble. The model's run without the
+  // bubble gives the first burst word that the write changed, and since each word of the
+  // store case logs the loads of two bundles, the bubble lies a few bundles before that word's
+  // pair. The run with the bubble after one of those bundles must give the whole burst, and
+  // it becomes the model.
+  localparam int LANDING_BEFORE = 16;
+  localparam int LANDING_AFTER  = 32;
+
+  function automatic void fit_landing(soap_model prior, int memory, int w, bit [63:0] value, string what);
+    soap_model plain = new prior;
+    soap_model trial;
+    int first = prior.expected.size();
+    int changed = -1;
+    longint found = -1;
+    plain.finish_run();
+    if (rx_log.size() != plain.expected.size() - first) begin
+      fail($sformatf("%s: %0d words came, expected %0d", what, rx_log.size(), plain.expected.size() - first));
+      return;
+    end
+    foreach (rx_log[i]) begin
+      expect_word_t e = plain.expected[first + i];
+      if (changed < 0 && ((rx_log[i] ^ e.value) & e.mask) != 0) changed = i;
+    end
+    if (changed < 0) begin
+      fail($sformatf("%s: the burst is that of a run with no bubble, so the write never landed", what));
+      return;
+    end
+    for (longint after = 2 * changed - LANDING_BEFORE; after <= 2 * changed + LANDING_AFTER && found < 0; after++) begin
+      bit same = 1;
+      if (after < 1) continue;
+      trial = new prior;
+      trial.land_write(memory, w, value, after);
+      trial.finish_run();
+      if (trial.bad || trial.expected.size() - first != rx_log.size()) continue;
+      foreach (rx_log[i]) begin
+        expect_word_t e = trial.expected[first + i];
+        if (((rx_log[i] ^ e.value) & e.mask) != 0) same = 0;
+      end
+      if (same) found = after;
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: burst word %0d is the first the write changed, and no bubble after bundle %0d to %0d gives the burst",
+                     what, changed, 2 * changed - LANDING_BEFORE, 2 * changed + LANDING_AFTER));
+      return;
+    end
+    $display("%s: burst word %0d changed first, the bubble follows bundle %0d of the run", what, changed, found);
+    while (trial.expected.size() > first) void'(trial.expected.pop_back());
+    trial.defer_run = 0;
+    model = trial;
+  endfunction
+
   task automatic test_collide();
     bit [63:0] payload [$];
     bit [63:0] old_words [$];
     bit [63:0] new_words [$];
     expect_word_t saved [$];
+    soap_model prior;
     int switched = 0;
     int base = 0;
     power_up(1);
@@ -999,8 +1051,9 @@ module soapberry_tb;
     for (int i = 0; i < 400 && i < rx_log.size(); i++) model.poke_word(MEM_Y, i, rx_log[i]);
     dump(MEM_X, 96, 8);
 
-    // Port A stores and loads one word every cycle, so port B waits until the loop ends.
-    // The words behind the held one fill the input FIFO and take sample_ready low.
+    // Port A stores and loads one word every cycle, so the input write to that word lands
+    // only in a bubble of the core. The burst is checked once it has come, against the run
+    // with the bubble after the bundle that explains it.
     read_case("tests/cases/collide_store.hex");
     model.defer_run = 1;
     send_section(0);
@@ -1008,11 +1061,15 @@ module soapberry_tb;
     start();
     wait_start_accepted(base, 150);
     scratch_packet(MEM_Y, 300, 40, old_words, new_words);
+    for (int i = 1; i < 40; i++) model.poke_word(MEM_Y, 300 + i, new_words[i]);
+    prior = new model;
     model.finish_run();
     model.defer_run = 0;
-    for (int i = 0; i < 40; i++) model.poke_word(MEM_Y, 300 + i, new_words[i]);
+    foreach (model.expected[i]) model.expected[i].mask = 0;
+    rx_log.delete();
     wait_sent();
     wait_results();
+    fit_landing(prior, MEM_Y, 300, new_words[0], "collide store");
     dump(MEM_Y, 296, 48);
 
     // Port A holds both banks of each memory in every cycle, but on other words than the
