@@ -64,7 +64,7 @@
       "+test=reset_fe +seed=5",
       "+test=reset_min +seed=6",
       "+test=collide",
-      "+test=loops",
+      "+test=blocked_halt +then=loops",
       "+test=hazards",
       "+test=modulo",
       "+test=halt_cause +seed=7 +then=errors"

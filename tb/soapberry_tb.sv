@@ -1559,6 +1559,111 @@ module soapberry_tb;
     if (closest > DRAIN_CYCLES) fail($sformatf("no request reached decode within %0d cycles after the HALT", DRAIN_CYCLES));
   endtask
 
+  // BLOCKED HALT
+  // The blocked case reads X word 300 on port A in every cycle of a loop far longer than the
+  // bench runs. An input write to that word, a halt request and a Y packet follow the start.
+  // The write is held for at most PORT_B_WAIT cycles, so the request and every word behind it
+  // go through. In the halt cause runs a HALT run of 300 bundles raises done about 317 clk
+  // periods after its start word, so the word's crossing and the drain take about 17. A
+  // request takes the same path, and REQUEST_CYCLES allows over three times that.
+  localparam int PORT_B_WAIT     = 5;      // most cycles port A holds off a port-B request
+  localparam int REQUEST_CYCLES  = 64;     // request taken to done, the held write aside
+  localparam int STATUS_CYCLES   = 16;     // done to the status word, one data word first
+  localparam int TAKEN_CYCLES    = 64;     // fe_clk periods for the request word to be taken
+  localparam int BLOCKED_DELAY   = 300;    // clk periods from the start word to the packets
+  localparam int BLOCKED_WORD    = 300;
+  localparam int BLOCKED_Y_FIRST = 600;
+  localparam int BLOCKED_Y_WORDS = 100;
+
+  task automatic test_blocked_halt();
+    bit [63:0] payload [$];
+    longint words_before = 0;
+    longint status_base = 0;
+    int base = 0;
+    int waited = 0;
+    real done_delay = 0;
+    real request_delay = 0;
+    bit stuck = 0;
+    power_up(1);
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 0;
+    read_case("tests/cases/blocked_halt.hex");
+    run_section(0);
+
+    model.defer_run = 1;
+    send_section(1);
+    wait_sent();
+    base = start_count;
+    start();
+    model.defer_run = 0;
+    wait_start_accepted(base, BLOCKED_DELAY);
+    if (done !== 1'b0) fail("done high while the blocked case runs");
+
+    // X word, request, Y packet, back to back
+    words_before = handshakes;
+    status_base = rx_status;
+    payload.push_back({$urandom, $urandom});
+    send_packet(2, BLOCKED_WORD, payload);
+    write_reg(0, 2, TAG_REQUEST);
+    payload.delete();
+    for (int i = 0; i < BLOCKED_Y_WORDS; i++) payload.push_back({$urandom, $urandom});
+    send_packet(3, BLOCKED_Y_FIRST, payload);
+
+    while (handshakes < words_before + 4 && waited < TAKEN_CYCLES) begin
+      @(posedge fe_clk);
+      waited++;
+    end
+    if (handshakes < words_before + 4) begin
+      fail($sformatf("halt request not taken %0d fe_clk periods after the X word was offered", TAKEN_CYCLES));
+      stuck = 1;
+    end else begin
+      request_delay = (request_time - start_time) / clk_period;
+      while (done !== 1'b1 && $realtime - request_time < (PORT_B_WAIT + REQUEST_CYCLES) * clk_period) @(posedge clk);
+      done_delay = ($realtime - request_time) / clk_period;
+      if (done !== 1'b1) begin
+        fail($sformatf("done still low %0.2f clk periods after the halt request was taken", done_delay));
+        stuck = 1;
+      end
+    end
+
+    // Status word, and every word behind the request
+    if (!stuck) begin
+      waited = 0;
+      while (rx_status == status_base && waited < STATUS_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (rx_status == status_base) fail($sformatf("no status word %0d clk periods after done rose", STATUS_CYCLES));
+    end
+    waited = 0;
+    while (handshakes < words_before + 5 + BLOCKED_Y_WORDS && waited < BLOCKED_Y_WORDS + TAKEN_CYCLES) begin
+      @(posedge fe_clk);
+      waited++;
+    end
+    if (handshakes < words_before + 5 + BLOCKED_Y_WORDS) begin
+      fail($sformatf("%0d of the %0d words behind the halt request taken", handshakes - words_before - 4,
+                     BLOCKED_Y_WORDS + 1));
+      stuck = 1;
+    end
+
+    // A stuck run is ended by both resets, so that the next test finds the block idle.
+    if (stuck) begin
+      tx_flush();
+      pulse_reset(1, 1, reset_length);
+      wait_ready(16);
+    end else begin
+      $display("blocked_halt: request taken %0.2f clk periods after the start, done %0.2f after the request",
+               request_delay, done_delay);
+      wait_results();
+      $display("blocked_halt: status %h", rx_log[rx_log.size() - 1]);
+      dump(MEM_Y, BLOCKED_Y_FIRST, BLOCKED_Y_WORDS);
+    end
+
+    // The test after this one in the same run draws as it does alone.
+    void'($urandom(seed));
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1581,6 +1686,7 @@ module soapberry_tb;
       "modulo": test_cases("modulo");
       "errors": test_errors();
       "halt_cause": test_halt_cause();
+      "blocked_halt": test_blocked_halt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1593,6 +1699,7 @@ module soapberry_tb;
       case (then_name)
         "errors": test_errors();
         "collide": test_collide();
+        "loops": test_cases("loops");
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end
