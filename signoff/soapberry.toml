@@ -109,9 +109,21 @@ reason = "front-end reset carried into clk as data, so the parser clears synchro
 
 [[crossing]]
 scheme = "reset"
+from = ["fe_rst_n"]
+to = ["u_stream_in.u_fe_clear_reset.sync_stages", "u_stream_in.u_fe_reset_level.sync_first"]
+reason = "front-end reset carried as data through clocked stages, into fe_clk for the write pointer clear and into clk for the read pointer clear"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.sync_first", "u_core_reset.sync_last", "u_stream_in.u_clk_reset_sync.sync_first", "u_stream_in.u_clk_reset_sync.sync_last"]
-reason = "main reset, asynchronous assertion, synchronized release in clk"
+to = ["u_core_reset.sync_stages", "u_port_reset.sync_first", "u_port_reset.sync_last"]
+reason = "main reset: the core reset passes two stages as data and asserts and releases at clk edges, the port reset asserts at once and is released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_stages[1]"]
+to = ["u_stream_in.u_core_reset_seen.sync_first"]
+reason = "core reset carried into fe_clk as data through two stages, for the write pointer clear"
 
 [[crossing]]
 scheme = "reset"
@@ -120,8 +132,9 @@ reason = "synchronized front-end reset that clears the clk side of the input FIF
 
 [[crossing]]
 scheme = "other"
-from = ["u_stream_in.u_fe_reset_sync.sync_last", "u_stream_in.u_clk_reset_sync.sync_last"]
-reason = "the FIFO pointers and their synchronizers are cleared only while both resets are asserted, when neither side reads or writes; tested by the reset runs of the bench"
+from = ["u_port_reset.sync_last"]
+to = ["u_stream_in.sample_ready"]
+reason = "sample_ready (fe_clk) is cleared at once while rst_n or fe_rst_n is asserted; the clear is the union of the two, so it is never shorter than either reset, and it is released in clk while write_enable, its only way up, is still low behind two clk and two fe_clk stages, so the release meets a 0 at D"
 
 # IR FEED POINTS (written by scripts/ir_sources.py from the routed DEF)
 [power]
