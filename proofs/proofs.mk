@@ -7,10 +7,13 @@ PROOF_DIR := $(BUILD)/proofs
 proofs: proofs-memory
 	@mkdir -p $(PROOF_DIR)
 	sby -f --prefix $(PROOF_DIR)/reset_release proofs/reset_release.sby
+	sby -f --prefix $(PROOF_DIR)/reset_clocked proofs/reset_clocked.sby
 
-# The reset release proof on a copy whose synchronizer releases after one stage. It must
-# fail; proofs-broken passes only when the release assertion is the one that fails.
+# The reset release proof on a copy whose synchronizer releases after one stage, and the
+# clocked reset proof on a copy whose stages all load arst_n. Each must fail, and
+# proofs-broken passes only when the named assertion is the one that fails.
 BROKEN_PROOF := $(PROOF_DIR)/broken
+BROKEN_CLOCKED := $(PROOF_DIR)/broken_clocked
 proofs-broken: proofs-memory-broken
 	@rm -rf $(BROKEN_PROOF) && mkdir -p $(BROKEN_PROOF)/rtl $(BROKEN_PROOF)/proofs
 	@sed "s/sync_last <= sync_first;/sync_last <= 1'b1;/" rtl/soap_reset_sync.sv > $(BROKEN_PROOF)/rtl/soap_reset_sync.sv
@@ -22,6 +25,20 @@ proofs-broken: proofs-memory-broken
 	  if [ $$status = 0 ]; then echo "proofs-broken: FAIL, the proof passed a one-stage release"; exit 1; fi; \
 	  if [ $$status = 2 ] && grep -q "failed assertion .*release_after_two_edges" run.log; then \
 	    echo "proofs-broken: PASS, the proof fails on the one-stage release"; \
+	  else \
+	    tail -20 run.log; echo "proofs-broken: FAIL, the run ended with status $$status"; exit 1; \
+	  fi
+	@rm -rf $(BROKEN_CLOCKED) && mkdir -p $(BROKEN_CLOCKED)/rtl $(BROKEN_CLOCKED)/proofs
+	@sed "s/sync_stages <= {sync_stages\[STAGES-2:0\], arst_n};/sync_stages <= {STAGES{arst_n}};/" \
+	  rtl/soap_reset_clocked.sv > $(BROKEN_CLOCKED)/rtl/soap_reset_clocked.sv
+	@grep -q "sync_stages <= {STAGES{arst_n}};" $(BROKEN_CLOCKED)/rtl/soap_reset_clocked.sv \
+	  || { echo "proofs-broken: FAIL, the stage chain was not found in the copy"; exit 1; }
+	@cp proofs/reset_clocked.sv proofs/reset_clocked.sby $(BROKEN_CLOCKED)/proofs/
+	@cd $(BROKEN_CLOCKED) && sby -f --prefix run proofs/reset_clocked.sby prove > run.log 2>&1; status=$$?; \
+	  grep -E "DONE|failed assertion|returned" run.log; \
+	  if [ $$status = 0 ]; then echo "proofs-broken: FAIL, the proof passed a one-stage clocked reset"; exit 1; fi; \
+	  if [ $$status = 2 ] && grep -q "failed assertion .*two_stages" run.log; then \
+	    echo "proofs-broken: PASS, the proof fails on the one-stage clocked reset"; \
 	  else \
 	    tail -20 run.log; echo "proofs-broken: FAIL, the run ended with status $$status"; exit 1; \
 	  fi
