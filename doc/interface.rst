@@ -117,7 +117,8 @@ during every reset. The ports react at once: a reset that clears
 asserts. Inside the block, ``rst_n`` reaches the ``clk`` domain through a
 two-stage synchronizer, so the core is cleared at the second rising edge of
 ``clk`` after ``rst_n`` falls and released at the second rising edge after it
-rises. ``fe_rst_n`` clears the front end at once, is released through a
+rises, or at the third when ``rst_n`` changes inside the first stage's setup
+window. ``fe_rst_n`` clears the front end at once, is released through a
 two-stage synchronizer in ``fe_clk``, and reaches the ``clk`` domain through
 two more stages.
 
@@ -156,8 +157,10 @@ Ports in reset:
 
 * ``sample_ready`` is low while either reset is asserted, and until both
   synchronized releases have reached the ``fe_clk`` domain. Unless it is
-  held low as below, it rises at most 4 cycles of ``clk`` plus 5 cycles of
-  ``fe_clk`` after the later release (79 ns at the rated clocks).
+  held low as below, it rises at most 6 cycles of ``clk`` plus 4 cycles of
+  ``fe_clk`` after ``rst_n`` when that is the later release, and at most 7
+  cycles of ``fe_clk`` after ``fe_rst_n`` when that is the later one (84 ns and
+  72 ns at the rated clocks).
 * ``result_valid`` is low while ``rst_n`` is asserted, and after release
   until the result engine has a word.
 * ``done`` is low while ``rst_n`` is asserted and after its release.
@@ -873,8 +876,18 @@ reads). Each memory has its own port B.
   such an access lands in the middle of the program's run: loads that issue
   after it see the new word. A port-B access that waits 1 to 3 cycles costs the
   core nothing, and a run that gets no port-B traffic never holds.
+* Like a stall, the hold delays every later bundle by one cycle while the
+  loads already issued land on time, so a bundle after the hold can see a
+  younger load than it would without it (Execution, load visibility). A loop
+  that uses a load a fixed number of iterations later, as the FIR kernel does,
+  then takes other operands for the iterations around the hold, also when the
+  port-B write leaves the word unchanged. The host must therefore not write a
+  word that a running program reads in 4 cycles in a row, and write such words
+  while the core is halted.
 * The result engine and an input data packet on the same memory: the result
-  engine's read goes first and the input write waits a cycle.
+  engine's read goes first, and the input write waits as long as the engine
+  reads in consecutive cycles, at most until the engine's burst of that halt
+  ends. The engine reads only while the core is halted.
 
 Programming notes
 -----------------
