@@ -248,8 +248,12 @@ Memories
      - as X
 
 Macro area is 4 x 0.0797 + 8 x 0.1507 = 1.524 mm2. The two-port macros have no
-collision logic, so ``soap_dmem`` compares the rows of port A and port B and
-holds port B off for a cycle. BIST inputs are tied inactive, ``A_DLY`` and
+collision logic, so ``soap_dmem`` compares the words of port A and port B and
+holds port B off while they meet, for at most 5 cycles: after 4 held cycles in
+a row the memory asks decode for one cycle without issue (the port-B hold), so
+that port A is idle one cycle later. The request is a register in
+``soap_dmem``, so the hold adds no path from the memories' compare into issue,
+and a run without port-B traffic never holds. BIST inputs are tied inactive, ``A_DLY`` and
 ``B_DLY`` are tied high, and ``MEN`` is held low while ``scan_en`` is high.
 
 A macro is enabled only when an access needs it. Program memory stays disabled
@@ -269,9 +273,12 @@ through ``soap_sync``, bounded by ``set_max_delay`` of one ``clk`` period and
 free of hold checks.
 
 The core reset asserts and releases at ``clk`` edges. ``rst_n`` passes two
-stages without a clear (``soap_reset_clocked``), and every ``clk`` register
-keeps its asynchronous clear, driven from the last stage, so a clear lands
-right after an edge. A memory macro may see a pin change only at an edge, so
+stages without a clear (``soap_reset_clocked``), at the second edge or, when it
+changes inside the first stage's window, the third. The ``clk`` registers keep
+their asynchronous clears, driven from the last stage, so a clear lands right
+after an edge. The exceptions are named below: the data memories' macro input
+registers, and the input FIFO's read pointer pair and synchronizers, which have
+no clear. A memory macro may see a pin change only at an edge, so
 the data memories' macro input registers have no asynchronous clear: their
 enables clear synchronously at the edge after the core reset asserts, which
 lets an access already registered complete whole, and their address, data and
@@ -295,10 +302,21 @@ own pointer pair at its own edges while it sees both resets asserted, the
 front end through four stages of its reset so that a read side released just
 before has stopped reading on ``fe_rst_n`` seen through two stages. A side
 that misses a short overlap keeps its pair, and the read side follows the
-write pointer while it flushes. The minimum reset length of 8 cycles of the
-slower clock covers the synchronizers in each domain, the pointer clears and
-the updates still crossing, and the flush. The reset rules seen at the ports
-are in the interface specification, Resets.
+write pointer while it flushes. The read pointer pair follows the
+synchronized write pointer at every edge while the core reset or the
+synchronized ``fe_rst_n`` is seen, and is cleared only while both are seen.
+
+The minimum reset length of 8 cycles of the slower clock (82 ns) covers the
+longest chain that a reset must pass before its release. With both resets
+asserted together, the front end's four-stage view of its own reset (at most 5
+cycles of ``fe_clk`` with the third-edge case, 51 ns) and its two-stage view of
+the core reset (at most 3 cycles of ``clk`` and 3 of ``fe_clk``, 52 ns) run side
+by side, and the write pointer is cleared at the next ``fe_clk`` edge, within
+62 ns. The clk side clears the read pointer within 3 cycles of ``clk`` for the
+core reset and 3 for its view of ``fe_rst_n`` (43 ns). A cleared write pointer
+that crosses later is followed by the read side, which flushes until at least
+2 cycles of ``clk`` after the later release. The reset rules seen
+at the ports are in the interface specification, Resets.
 
 Clock gating is explicit through ``soap_clock_gate`` (``sg13g2_slgcp_1``,
 test enable on ``scan_en``): one gate for each data register, and gates for
