@@ -312,8 +312,8 @@ asserted together, the front end's four-stage view of its own reset (at most 5
 cycles of ``fe_clk`` with the third-edge case, 51 ns) and its two-stage view of
 the core reset (at most 3 cycles of ``clk`` and 3 of ``fe_clk``, 52 ns) run side
 by side, and the write pointer is cleared at the next ``fe_clk`` edge, within
-62 ns. The clk side clears the read pointer within 3 cycles of ``clk`` for the
-core reset and 3 for its view of ``fe_rst_n`` (43 ns). A cleared write pointer
+62 ns. The clk side sees both resets through its own stages side by side and
+clears the read pointer within 4 cycles of ``clk`` (29 ns). A cleared write pointer
 that crosses later is followed by the read side, which flushes until at least
 2 cycles of ``clk`` after the later release. The reset rules seen
 at the ports are in the interface specification, Resets.
