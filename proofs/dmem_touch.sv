@@ -23,7 +23,7 @@ module dmem_touch (
   logic        b_rd_ready;
   logic        b_rd_data_valid;
   logic [63:0] b_rd_data;
-  logic        b_stall;
+  logic        b_hold;
 
   // Every other port takes the signal of its name, so a port added to the unit stops the
   // proof here rather than being left free.

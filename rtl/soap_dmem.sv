@@ -26,7 +26,7 @@ module soap_dmem (
   output logic        b_rd_ready,
   output logic        b_rd_data_valid,
   output logic [63:0] b_rd_data,
-  output logic        b_stall
+  output logic        b_hold
 );
 
   // PORT A ACCESS
@@ -123,20 +123,20 @@ module soap_dmem (
   assign b_write = b_wr_valid && b_wr_ready;
 
   // PORT B WAIT BOUND
-  // A request held four cycles in a row raises b_stall for one cycle, in which decode issues
-  // nothing. Port A is then idle in the cycle after, so port B waits at most 5 cycles.
+  // A request held in a fourth cycle in a row raises b_hold, and decode then issues
+  // nothing in the next cycle. Port A is idle in the cycle after, so port B waits at most
+  // 5 cycles.
   logic       b_waiting;
   logic [1:0] wait_count;
 
   assign b_waiting = (b_rd_valid || b_wr_valid) && !b_read && !b_write;
+  assign b_hold = b_waiting && (wait_count == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count <= '0;
-      b_stall    <= 1'b0;
     end else begin
       wait_count <= b_waiting ? wait_count + 2'd1 : 2'd0;
-      b_stall    <= b_waiting && (wait_count == 2'd3);
     end
   end
 
