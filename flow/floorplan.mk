@@ -32,9 +32,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # No via stacks from the rails to TopMetal1 inside a zone at each data memory stack's
-# inner top corner, and under every other strap pair in the span between the zones
-# (flow/pdn_trim.tcl). The zones hold every tightest global routing area that runs f15
-# and x7 to x17 reported, and the span the overflow of run f21.
+# inner top corner (flow/pdn_trim.tcl). The zones hold every tightest global routing
+# area that runs f15 and x7 to x17 reported.
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export PDN_TRIM_INNER_UM = 334
 export PDN_TRIM_OUTER_UM = 116

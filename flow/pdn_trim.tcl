@@ -7,11 +7,6 @@
 # PDN_TRIM_INNER_UM from the stack's inner edge toward the core's middle,
 # PDN_TRIM_OUTER_UM over the stack, PDN_TRIM_BELOW_UM below its top and
 # PDN_TRIM_ABOVE_UM above it. Supply vias over a macro belong to its own grid and stay.
-#
-# The same buses cross the span between the two zones at the same height, and there
-# global routing overflowed by a track in the gcell columns of the straps. In that span
-# the rails keep their via stacks only under every other pair of straps (one VDD and one
-# VSS strap), so each rail is still fed every 151 um.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set inner [expr {round($::env(PDN_TRIM_INNER_UM) * $dbu)}]
@@ -45,36 +40,6 @@ set zones [list \
   [list [expr {$xmem_right - $outer}] [expr {$stack_top - $below}] [expr {$xmem_right + $inner}] [expr {$stack_top + $above}]] \
   [list [expr {$ymem_left - $inner}] [expr {$stack_top - $below}] [expr {$ymem_left + $outer}] [expr {$stack_top + $above}]]]
 
-# Straps on TopMetal1, in x order, so that each via stack is known by the strap above it.
-set strap_centers {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend strap_centers [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-set strap_centers [lsort -integer -unique $strap_centers]
-set middle [list [expr {$xmem_right + $inner}] [expr {$stack_top - $below}] \
-  [expr {$ymem_left - $inner}] [expr {$stack_top + $above}]]
-
-proc strap_index {x centers} {
-  set best 0
-  set best_distance ""
-  set index 0
-  foreach center $centers {
-    set distance [expr {abs($x - $center)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
-}
-
 proc inside {x y boxes} {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
@@ -86,7 +51,6 @@ proc inside {x y boxes} {
 }
 
 set removed 0
-set thinned 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -97,15 +61,9 @@ foreach name {VDD VSS} {
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[inside $x $y $macros]} {
-        continue
-      }
-      if {[inside $x $y $zones]} {
+      if {[inside $x $y $zones] && ![inside $x $y $macros]} {
         odb::dbSBox_destroy $box
         incr removed
-      } elseif {[inside $x $y [list $middle]] && ([strap_index $x $strap_centers] / 2) % 2 == 1} {
-        odb::dbSBox_destroy $box
-        incr thinned
       }
     }
   }
@@ -113,8 +71,7 @@ foreach name {VDD VSS} {
 foreach zone $zones {
   puts "pdn_trim: zone [lmap v $zone {format %.2f [expr {$v / double($dbu)}]}] um"
 }
-puts "pdn_trim: span [lmap v $middle {format %.2f [expr {$v / double($dbu)}]}] um, under every other strap pair"
-puts "pdn_trim: $removed supply vias and patches removed in the zones, $thinned in the span"
-if {$removed == 0 || $thinned == 0} {
-  utl::error FLW 941 "pdn_trim: no supply via found inside the zones or the span"
+puts "pdn_trim: $removed supply vias and patches removed"
+if {$removed == 0} {
+  utl::error FLW 941 "pdn_trim: no supply via found inside the zones"
 }
