@@ -46,7 +46,8 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/floorplan flow/place.mk flow/scan_stit
   flow/place_repair.tcl flow/write_def.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(STAMPS)/place flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl \
   constraints/soapberry.sdc
-ROUTE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/cts flow/route.mk flow/route_layers.tcl flow/route_repair.tcl \
+ROUTE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/cts flow/route.mk flow/route_layers.tcl flow/route_grid.tcl \
+  flow/route_repair.tcl \
   tools/route_repair.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(STAMPS)/route
 FINAL_DEF := $(FLOW_BUILD)/$(TOP)_final.def

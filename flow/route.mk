@@ -1,5 +1,5 @@
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_grid.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # FILL
