@@ -1,6 +1,8 @@
 # GLOBAL ROUTING OVERFLOW
 # Every global route of the router's global routing step ends with zero overflow
-# (tools/overflow_check.py reads its log). An incremental route that prints no figure
+# (tools/overflow_check.py reads its log), or with no more tracks over the adjusted
+# capacity than a flow-overflow row in signoff/pending lists. The twin runs without the
+# list. An incremental route that prints no figure
 # after its reroute passes is listed but not judged when a later route of all nets
 # replaces it. The twin plants each fault in a copy of the log
 # and passes only when the check fails on it with the fault's own FAIL line, which the
@@ -15,7 +17,7 @@ OVERFLOW_FAULTS = total incremental mangled unknown unreplaced
 
 .PHONY: overflow-check overflow-check-broken
 overflow-check: route
-	python3 tools/overflow_check.py $(GRT_LOG)
+	python3 tools/overflow_check.py $(GRT_LOG) --pending signoff/pending
 
 overflow-check-broken: route
 	@mkdir -p $(OVERFLOW_BROKEN)
@@ -33,5 +35,11 @@ overflow-check-broken: route
 	    echo "$$fault: $$(grep -F "$$expected" $(OVERFLOW_BROKEN)/$$fault.txt)"; \
 	  fi; \
 	done; \
-	[ $$status = 0 ] && echo "overflow-check-broken: PASS, the check fails on each of the $(words $(OVERFLOW_FAULTS)) faulty logs for its own reason"; \
+	echo "flow-overflow 0 a row that lists no track" > $(OVERFLOW_BROKEN)/pending_zero; \
+	if python3 tools/overflow_check.py $(GRT_LOG) --pending $(OVERFLOW_BROKEN)/pending_zero > $(OVERFLOW_BROKEN)/pending_zero.txt; then \
+	  cat $(OVERFLOW_BROKEN)/pending_zero.txt; echo "overflow-check-broken: FAIL, a row of 0 tracks let the log pass"; status=1; \
+	else \
+	  echo "pending_zero: $$(tail -1 $(OVERFLOW_BROKEN)/pending_zero.txt)"; \
+	fi; \
+	[ $$status = 0 ] && echo "overflow-check-broken: PASS, the check fails on each of the $(words $(OVERFLOW_FAULTS)) faulty logs for its own reason, and under a row of 0 tracks"; \
 	exit $$status

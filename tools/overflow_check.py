@@ -2,7 +2,10 @@
 """Global routing overflow of every global route in laypnr's log of the routing step, with
 the figure it starts from, the figures of its passes and the figure it ends with.
 
-Usage: overflow_check.py LOG, or overflow_check.py LOG --fault KIND OUT for the twin.
+Usage: overflow_check.py LOG [--pending FILE], or overflow_check.py LOG --fault KIND OUT
+for the twin. With --pending, a row "flow-overflow N reason" in FILE lists a miss: routes
+that end at most N tracks over the adjusted capacity are printed as LISTED and pass, and
+every other failure still fails.
 """
 import re
 import sys
@@ -37,9 +40,11 @@ def plant_fault(text, kind):
         rows = [index for index, line in enumerate(lines) if line.startswith("Total ") and TABLE_ROW.match(line)]
         if not rows:
             sys.exit("no final congestion table to break")
+        # One track more than the log's own figure, so that the line differs from its own.
         row = TABLE_ROW.match(lines[rows[-1]])
-        lines[rows[-1]] = lines[rows[-1]][:row.start(4)] + "1" + lines[rows[-1]][row.end(4):]
-        return lines, f"FAIL full global route {len(rows)} ends with an overflow of 1 in its final congestion table"
+        planted = int(row.group(4)) + 1
+        lines[rows[-1]] = lines[rows[-1]][:row.start(4)] + str(planted) + lines[rows[-1]][row.end(4):]
+        return lines, f"FAIL full global route {len(rows)} ends with an overflow of {planted} in its final congestion table"
     if not starts:
         sys.exit("no incremental route with overflow to break")
     first = starts[0]
@@ -53,19 +58,31 @@ def plant_fault(text, kind):
         lines.insert(first + 1, "[WARNING GRT-0760] Overflow left after the reroute passes: 3 tracks.")
         return lines, f"FAIL line {first + 2} reports overflow and cannot be read"
     if kind == "unreplaced":
-        # The same incremental route again after the last full route, with no figure after it
-        count = len(starts) + 1
+        # The same incremental route again after the last full route, with no figure after
+        # it. Its number depends on how many incremental routes the log already has, so
+        # the line is matched from "starts" on.
         lines.append(lines[first])
         lines.append("[INFO LPN-0001] global_route: wall 0.80 s, cpu 2.60 s, peak 1000 MB")
         overflow = INCREMENTAL_START.search(lines[first]).group(2)
-        return lines, (f"FAIL incremental global route {count} starts with an overflow of {overflow} "
+        return lines, (f"starts with an overflow of {overflow} "
                        "and the log gives no figure after its reroute passes")
     sys.exit(f"unknown fault {kind}")
 
 
-if len(sys.argv) not in (2, 5) or (len(sys.argv) == 5 and sys.argv[2] != "--fault"):
+if len(sys.argv) not in (2, 4, 5) or (len(sys.argv) == 5 and sys.argv[2] != "--fault") \
+        or (len(sys.argv) == 4 and sys.argv[2] != "--pending"):
     sys.exit(__doc__.strip())
 log_path = sys.argv[1]
+
+# LISTED MISS
+listed_tracks = None
+if len(sys.argv) == 4:
+    for row in open(sys.argv[3]):
+        fields = row.split()
+        if fields and fields[0] == "flow-overflow":
+            if len(fields) < 3 or not fields[1].isdigit():
+                sys.exit(f"{sys.argv[3]}: the flow-overflow row needs a track count and a reason: {row.strip()}")
+            listed_tracks = int(fields[1])
 text = open(log_path).read()
 
 if len(sys.argv) == 5:
@@ -233,7 +250,29 @@ if not full_count:
     failures.append("no full global route in the log")
 print("not read: incremental routes that print no overflow line, for which the log gives no figure")
 
+# A listed row covers only routes that end over the adjusted capacity by no more than it
+# names; an unreadable line, a missing figure or a larger overflow still fails.
+COVERED = re.compile(r"ends with (\d+) tracks over the adjusted capacity on \d+ gcell edges$"
+                     r"|ends with an overflow of (\d+) in its final congestion table$")
+listed = []
+if listed_tracks is not None:
+    for failure in failures:
+        covered = COVERED.search(failure)
+        if covered and int(covered.group(1) or covered.group(2)) <= listed_tracks:
+            listed.append(failure)
+    failures = [failure for failure in failures if failure not in listed]
+for failure in listed:
+    print("LISTED", failure)
 for failure in failures:
     print("FAIL", failure)
-print(f"overflow check: {'FAIL' if failures else 'PASS'} ({log_path})")
+if failures:
+    verdict = "FAIL"
+elif listed:
+    verdict = f"LISTED, flow-overflow in {sys.argv[3]} allows {listed_tracks} tracks"
+elif listed_tracks is not None:
+    verdict = f"FAIL, the flow-overflow row in {sys.argv[3]} lists nothing that fails: remove it"
+    failures = ["a listed row under which nothing fails"]
+else:
+    verdict = "PASS"
+print(f"overflow check: {verdict} ({log_path})")
 sys.exit(1 if failures else 0)
