@@ -87,9 +87,9 @@ figure = "power_mw"
 max = 97.0
 
 # ECO REVISION
-# At most 3% of the base's instances may be added, resized or moved: 3,471 of the
-# 115,728 in the routed base of run f19, fill cells aside.
+# At most 3% of the base's instances may be added, resized or moved: 3,414 of the
+# 113,816 in the routed base of run f23, fill cells aside.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 3471
+max = 3414

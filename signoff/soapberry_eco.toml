@@ -18,15 +18,17 @@ sdc = ["build/eco_signoff/constraints/shift.sdc"]
 # The repair shifts a cell to make room for a wider one, and the ECO script puts back only
 # the cells that keep their master, so a resized cell can keep such a shift. The except
 # list holds the shifted cells of the last run and is renewed from the frozen report after
-# each ECO run: run e9 shifted none, and run e10 on layout f19 shifts _122653_.
+# each ECO run: run e10 on layout f19 shifted _122653_, and run e11 on layout f23 shifts
+# the three below.
 [frozen]
 start = "build/eco_signoff/soapberry_base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["_122653_"]
+except = ["load_slew45679", "rebuffer42100", "rebuffer78992"]
 reason = """The ECO adds and resizes buffers and reroutes their nets, so the netlist and the base \
-layers change. In run e10 the repair widened 24 cells, and legalization shifted one of them, \
-_122653_, by 0.96 um to make room; the frozen report names no other cell that changed. The \
-spare cells are under dont_touch and do not change."""
+layers change. In run e11 the repair resized 29 cells, and legalization moved three of them, \
+load_slew45679 and rebuffer42100 by one row and rebuffer78992 by 0.48 um, to make room; the \
+frozen report names no other cell that changed. The spare cells are under dont_touch and do not \
+change."""
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
