@@ -2,11 +2,13 @@
 # Every global route of the router's global routing step ends with zero overflow
 # (tools/overflow_check.py reads its log), or with no more tracks over the adjusted
 # capacity than a flow-overflow row in signoff/pending lists. The twin runs without the
-# list. An incremental route that prints no figure
+# list, and once more under a row that lists 0 tracks, which must fail. An incremental
+# route that prints no figure
 # after its reroute passes is listed but not judged when a later route of all nets
 # replaces it. The twin plants each fault in a copy of the log
 # and passes only when the check fails on it with the fault's own FAIL line, which the
-# unchanged log does not give: a final overflow of 1 in the last full route (total), an
+# unchanged log does not give: one track more than the last full route's own final
+# overflow (total), an
 # incremental route left over capacity (incremental), an overflow line that cannot be
 # read (mangled), an overflow message of a code that the check does not know (unknown),
 # and an incremental route with overflow and no final figure that no full route follows
