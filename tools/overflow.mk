@@ -1,18 +1,16 @@
 # GLOBAL ROUTING OVERFLOW
 # Every global route of the router's global routing step ends with zero overflow
 # (tools/overflow_check.py reads its log), or with no more tracks over the adjusted
-# capacity than a flow-overflow row in signoff/pending lists. The twin runs without the
-# list, and once more under a row that lists 0 tracks, which must fail. An incremental
-# route that prints no figure
-# after its reroute passes is listed but not judged when a later route of all nets
-# replaces it. The twin plants each fault in a copy of the log
-# and passes only when the check fails on it with the fault's own FAIL line, which the
-# unchanged log does not give: one track more than the last full route's own final
-# overflow (total), an
-# incremental route left over capacity (incremental), an overflow line that cannot be
-# read (mangled), an overflow message of a code that the check does not know (unknown),
-# and an incremental route with overflow and no final figure that no full route follows
-# (unreplaced).
+# capacity than a flow-overflow row in signoff/pending lists. An incremental route that
+# prints no figure after its reroute passes is listed but not judged when a later route
+# of all nets replaces it. The twin runs without the list. It plants each fault in a copy
+# of the log and passes only when the check fails on it with the fault's own FAIL line,
+# which the unchanged log does not give: one track more than the last full route's own
+# final overflow (total), an incremental route left over capacity (incremental), an
+# overflow line that cannot be read (mangled), an overflow message of a code that the
+# check does not know (unknown), and an incremental route with overflow and no final
+# figure that no full route follows (unreplaced). Then it runs the unchanged log under a
+# row that lists 0 tracks, which must fail.
 GRT_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log
 OVERFLOW_BROKEN ?= $(FLOW_BUILD)/overflow_broken
 OVERFLOW_FAULTS = total incremental mangled unknown unreplaced
