@@ -4,7 +4,7 @@
 PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: proofs proofs-broken
-proofs: proofs-memory
+proofs: proofs-memory proofs-reset-phase reset-wiring
 	@mkdir -p $(PROOF_DIR)
 	sby -f --prefix $(PROOF_DIR)/reset_release proofs/reset_release.sby
 
@@ -80,6 +80,36 @@ proofs-memory-broken-%:
 	  else \
 	    tail -20 run.log; echo "proofs-memory-broken: FAIL, $*: the run ended with status $$status"; exit 1; \
 	  fi
+
+# RESET PHASE PROOFS
+# The macro input pins of both memories change only at rising edges of clk, whatever the
+# phase of rst_n, and the input FIFO's pointer pairs stay coherent across any pair of
+# legal resets on free-running clocks. reset-wiring checks that the top level clears the
+# registers on clk from the clocked core reset, as the pin proof assumes of the units that
+# drive the memories.
+.PHONY: proofs-reset-phase reset-wiring
+FIFO_REACH := reach_words_crossed reach_after_core_reset reach_after_front_end_reset
+proofs-reset-phase:
+	@mkdir -p $(PROOF_DIR)
+	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/macro_pins proofs/macro_pins.sby
+	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/fifo_pointers proofs/fifo_pointers.sby prove
+	@sby -f -j $(THREADS) --prefix $(PROOF_DIR)/fifo_pointers proofs/fifo_pointers.sby reach_words reach_core reach_front \
+	  > $(PROOF_DIR)/fifo_pointers_reach.log 2>&1; status=$$?; \
+	  grep -E "DONE|failed assertion" $(PROOF_DIR)/fifo_pointers_reach.log; \
+	  [ $$status = 2 ] || { echo "proofs: FAIL, the reach tasks of fifo_pointers ended with status $$status"; exit 1; }; \
+	  for target in $(FIFO_REACH); do \
+	    grep -qE "failed assertion [^ ]*\.$$target at" $(PROOF_DIR)/fifo_pointers_reach.log \
+	      || { echo "proofs: FAIL, fifo_pointers did not reach $$target"; exit 1; }; \
+	  done; \
+	  echo "proofs: PASS, fifo_pointers reaches $(FIFO_REACH)"
+
+# The flattened top level read with the macros and the clock gate cells as black boxes.
+RESET_WIRING := $(PROOF_DIR)/reset_wiring
+reset-wiring:
+	@mkdir -p $(RESET_WIRING)
+	yosys -q -l $(RESET_WIRING)/yosys.log \
+	  -p "read_slang --empty-blackboxes $(RTL_FILES) proofs/cell_stubs.sv --top $(TOP); script proofs/reset_wiring.ys; write_json $(RESET_WIRING)/$(TOP).json"
+	python3 proofs/reset_wiring.py $(RESET_WIRING)/$(TOP).json $(TOP)
 
 # ENDPOINTS UNDER EACH EXCEPTION
 # Counts by capture clock in the final netlist, for the exception table of the plan, and

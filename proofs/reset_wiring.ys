@@ -1,0 +1,4 @@
+hierarchy -check
+proc
+flatten
+opt_clean
