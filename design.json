@@ -4,6 +4,7 @@
     "rtl/soap_clock_gate.sv",
     "rtl/soap_sync.sv",
     "rtl/soap_reset_sync.sv",
+    "rtl/soap_reset_clocked.sv",
     "rtl/soap_sram_sp.sv",
     "rtl/soap_sram_tp.sv",
     "rtl/soap_mac_lane.sv",
@@ -64,7 +65,7 @@
       "+test=reset_fe +seed=5",
       "+test=reset_min +seed=6",
       "+test=collide",
-      "+test=loops",
+      "+test=blocked_halt +then=loops",
       "+test=hazards",
       "+test=modulo",
       "+test=halt_cause +seed=7 +then=errors"
