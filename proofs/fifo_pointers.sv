@@ -21,6 +21,26 @@ module fifo_pointers (
   localparam int FE_HALF_MAX = 5;
   localparam int RESET_CYCLES = 8;    // interface specification, section "Resets"
 
+  // CLK SIDE RESETS
+  // Both come from rst_n as the top level makes them: the core reset at clk edges, and the
+  // port reset, which asserts at once, for sample_ready.
+  logic core_rst_n;
+  logic port_rst_n;
+
+  soap_reset_clocked u_core_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (1'b0),
+    .rst_n     (core_rst_n)
+  );
+
+  soap_reset_sync u_port_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (1'b0),
+    .rst_n     (port_rst_n)
+  );
+
   // INPUT STREAM
   logic        sample_ready;
   logic        pmem_load_valid;
@@ -226,7 +246,7 @@ module fifo_pointers (
 
   always_comb begin
     if (started) begin
-      reach_words_crossed: assert (!(read_enable && u_stream_in.pop && read_bin == 4'd1));
+      reach_words_crossed: assert (!(initialized && read_enable && u_stream_in.pop && read_bin == 4'd1));
       reach_after_core_reset: assert (!(rst_releases == 2'd2 && read_enable && u_stream_in.pop));
       reach_after_front_end_reset: assert (!(fe_rst_releases == 2'd2 && read_enable && u_stream_in.pop));
     end

@@ -14,7 +14,7 @@ proofs: proofs-memory proofs-reset-phase reset-wiring
 # proofs-broken passes only when the named assertion is the one that fails.
 BROKEN_PROOF := $(PROOF_DIR)/broken
 BROKEN_CLOCKED := $(PROOF_DIR)/broken_clocked
-proofs-broken: proofs-memory-broken
+proofs-broken: proofs-memory-broken proofs-reset-phase-broken reset-wiring-broken
 	@rm -rf $(BROKEN_PROOF) && mkdir -p $(BROKEN_PROOF)/rtl $(BROKEN_PROOF)/proofs
 	@sed "s/sync_last <= sync_first;/sync_last <= 1'b1;/" rtl/soap_reset_sync.sv > $(BROKEN_PROOF)/rtl/soap_reset_sync.sv
 	@grep -q "sync_last <= 1'b1;" $(BROKEN_PROOF)/rtl/soap_reset_sync.sv \
@@ -103,30 +103,114 @@ proofs-memory-broken-%:
 # phase of rst_n, and the input FIFO's pointer pairs stay coherent across any pair of
 # legal resets on free-running clocks. reset-wiring checks that the top level clears the
 # registers on clk from the clocked core reset, as the pin proof assumes of the units that
-# drive the memories.
-.PHONY: proofs-reset-phase reset-wiring
+# drive the memories. The reach tasks of fifo_pointers must each break their assertion,
+# which traces words across the FIFO after power-up and after a later reset of each side.
+.PHONY: proofs-reset-phase proofs-reset-phase-broken reset-wiring reset-wiring-broken
 FIFO_REACH := reach_words_crossed reach_after_core_reset reach_after_front_end_reset
 proofs-reset-phase:
 	@mkdir -p $(PROOF_DIR)
 	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/macro_pins proofs/macro_pins.sby
-	sby -f -j $(THREADS) --prefix $(PROOF_DIR)/fifo_pointers proofs/fifo_pointers.sby prove
-	@sby -f -j $(THREADS) --prefix $(PROOF_DIR)/fifo_pointers proofs/fifo_pointers.sby reach_words reach_core reach_front \
-	  > $(PROOF_DIR)/fifo_pointers_reach.log 2>&1; status=$$?; \
-	  grep -E "DONE|failed assertion" $(PROOF_DIR)/fifo_pointers_reach.log; \
-	  [ $$status = 2 ] || { echo "proofs: FAIL, the reach tasks of fifo_pointers ended with status $$status"; exit 1; }; \
+	@log=$(PROOF_DIR)/fifo_pointers.log; \
+	  sby -f -j $(THREADS) --prefix $(PROOF_DIR)/fifo_pointers proofs/fifo_pointers.sby > $$log 2>&1; \
+	  grep -E "DONE|failed assertion|Properties" $$log; \
+	  grep -q "fifo_pointers_prove\] DONE (PASS" $$log || { echo "proofs: FAIL, fifo_pointers is not proved"; exit 1; }; \
+	  for task in reach_words reach_core reach_front; do \
+	    grep -q "fifo_pointers_$$task\] DONE (FAIL" $$log \
+	      || { echo "proofs: FAIL, the task $$task of fifo_pointers found no trace"; exit 1; }; \
+	  done; \
 	  for target in $(FIFO_REACH); do \
-	    grep -qE "failed assertion [^ ]*\.$$target at" $(PROOF_DIR)/fifo_pointers_reach.log \
+	    grep -qE "failed assertion [^ ]*\.$$target at" $$log \
 	      || { echo "proofs: FAIL, fifo_pointers did not reach $$target"; exit 1; }; \
 	  done; \
-	  echo "proofs: PASS, fifo_pointers reaches $(FIFO_REACH)"
+	  echo "proofs: PASS, fifo_pointers is proved and reaches $(FIFO_REACH)"
 
-# The flattened top level read with the macros and the clock gate cells as black boxes.
+# Each proof on a copy with one fault, which must fail on the named assertion: the core
+# reset built from the synchronizer that asserts at once, which the pin proof takes from
+# the top level; the port A row register of the data memory given back its asynchronous
+# clear from the core reset; and the write side's Gray pointer cleared at once from both
+# resets. The row clear comes from the clocked reset, so the row pins still change only
+# at edges, and the proof catches it through the collision check of the macro model: the
+# enables, which clear an edge later, let the access that was under way run on row 0.
+# Each twin keeps only its named assertion, so that the search stops at its first trace.
+RESET_PHASE_TWINS := core-reset-at-once dmem-row-clear write-gray-clear
+BROKEN_RESET_PHASE := $(PROOF_DIR)/broken_reset_phase
+proofs-reset-phase-broken: $(addprefix proofs-reset-phase-broken-,$(RESET_PHASE_TWINS))
+
+proofs-reset-phase-broken-core-reset-at-once: TWIN_PROOF := macro_pins
+proofs-reset-phase-broken-core-reset-at-once: TWIN_RTL := soapberry.sv
+proofs-reset-phase-broken-core-reset-at-once: TWIN_SED := s/^  soap_reset_clocked u_core_reset (/  soap_reset_sync u_core_reset (/
+proofs-reset-phase-broken-core-reset-at-once: TWIN_MARK := soap_reset_sync u_core_reset (
+proofs-reset-phase-broken-core-reset-at-once: TWIN_ASSERT := pmem_on_edge
+
+proofs-reset-phase-broken-dmem-row-clear: TWIN_PROOF := macro_pins
+proofs-reset-phase-broken-dmem-row-clear: TWIN_RTL := soap_dmem.sv
+proofs-reset-phase-broken-dmem-row-clear: TWIN_SED := s/^      a_row\[bank\] <= \(.*\);/    end\n  end\n\n  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) a_row <= '0;\n    else for (int bank = 0; bank < 2; bank++) a_row[bank] <= \1;\n  end\n\n  always_ff @(posedge clk) begin\n    for (int bank = 0; bank < 2; bank++) begin/
+proofs-reset-phase-broken-dmem-row-clear: TWIN_MARK := if (!rst_n) a_row <= '0;
+proofs-reset-phase-broken-dmem-row-clear: TWIN_ASSERT := no_collision
+
+proofs-reset-phase-broken-write-gray-clear: TWIN_PROOF := fifo_pointers
+proofs-reset-phase-broken-write-gray-clear: TWIN_RTL := soap_stream_in.sv
+proofs-reset-phase-broken-write-gray-clear: TWIN_SED := s/^      write_gray <= '0;//; s/^      write_gray <= \((write_bin.*\);/    end\n  end\n\n  logic both_rst_n;\n\n  assign both_rst_n = fe_side_rst_n | clk_side_rst_n;\n\n  always_ff @(posedge fe_clk or negedge both_rst_n) begin\n    if (!both_rst_n) write_gray <= '0;\n    else if (write_clear) write_gray <= '0;\n    else if (write_go) begin\n      write_gray <= \1;/
+proofs-reset-phase-broken-write-gray-clear: TWIN_MARK := if (!both_rst_n) write_gray <= '0;
+proofs-reset-phase-broken-write-gray-clear: TWIN_ASSERT := write_pair_on_edge
+
+proofs-reset-phase-broken-%:
+	@rm -rf $(BROKEN_RESET_PHASE)/$* && mkdir -p $(BROKEN_RESET_PHASE)/$*/proofs
+	@cp -r rtl $(BROKEN_RESET_PHASE)/$*/
+	@sed "$(TWIN_SED)" rtl/$(TWIN_RTL) > $(BROKEN_RESET_PHASE)/$*/rtl/$(TWIN_RTL)
+	@grep -qF "$(TWIN_MARK)" $(BROKEN_RESET_PHASE)/$*/rtl/$(TWIN_RTL) \
+	  || { echo "proofs-reset-phase-broken: FAIL, $*: the line to break was not found in the copy"; exit 1; }
+	@cp proofs/$(TWIN_PROOF).sv proofs/sram_sp_model.sv proofs/sram_tp_model.sv proofs/cell_stubs.sv \
+	  $(BROKEN_RESET_PHASE)/$*/proofs/
+	@sed "/^prep -top /a chformal -assert -remove c:* c:*$(TWIN_ASSERT) %d" proofs/$(TWIN_PROOF).sby \
+	  > $(BROKEN_RESET_PHASE)/$*/proofs/$(TWIN_PROOF).sby
+	@cd $(BROKEN_RESET_PHASE)/$* && sby -f -j $(THREADS) --prefix run proofs/$(TWIN_PROOF).sby prove > run.log 2>&1; status=$$?; \
+	  grep -E "DONE|failed assertion|Properties" run.log; \
+	  if [ $$status = 0 ]; then echo "proofs-reset-phase-broken: FAIL, $*: the proof passed the broken copy"; exit 1; fi; \
+	  if [ $$status = 2 ] && grep -qE "failed assertion [^ ]*\.$(TWIN_ASSERT) at" run.log; then \
+	    echo "proofs-reset-phase-broken: PASS, $*: the proof fails on $(TWIN_ASSERT)"; \
+	  else \
+	    tail -20 run.log; echo "proofs-reset-phase-broken: FAIL, $*: the run ended with status $$status"; exit 1; \
+	  fi
+
+# The flattened top level, read with the macros and the clock gate cells as black boxes.
 RESET_WIRING := $(PROOF_DIR)/reset_wiring
 reset-wiring:
 	@mkdir -p $(RESET_WIRING)
 	yosys -q -l $(RESET_WIRING)/yosys.log \
 	  -p "read_slang --empty-blackboxes $(RTL_FILES) proofs/cell_stubs.sv --top $(TOP); script proofs/reset_wiring.ys; write_json $(RESET_WIRING)/$(TOP).json"
 	python3 proofs/reset_wiring.py $(RESET_WIRING)/$(TOP).json $(TOP)
+
+# The check on two copies of the top level, which must fail with the named finding: the
+# core reset taken from the synchronizer that asserts at once, and the X memory cleared
+# by the port reset.
+WIRING_TWINS := core-reset-async xmem-port-reset
+BROKEN_WIRING := $(PROOF_DIR)/broken_reset_wiring
+reset-wiring-broken: $(addprefix reset-wiring-broken-,$(WIRING_TWINS))
+
+reset-wiring-broken-core-reset-async: TWIN_SED := s/^  soap_reset_clocked u_core_reset (/  soap_reset_sync u_core_reset (/
+reset-wiring-broken-core-reset-async: TWIN_MARK := soap_reset_sync u_core_reset (
+reset-wiring-broken-core-reset-async: TWIN_FINDING := the core reset does not change only at clk edges
+
+reset-wiring-broken-xmem-port-reset: TWIN_SED := /^  soap_dmem u_xmem (/,/^  );/s/(core_rst_n)/(port_rst_n)/
+reset-wiring-broken-xmem-port-reset: TWIN_MARK := (port_rst_n),
+reset-wiring-broken-xmem-port-reset: TWIN_FINDING := other clear u_xmem\.
+
+reset-wiring-broken-%:
+	@rm -rf $(BROKEN_WIRING)/$* && mkdir -p $(BROKEN_WIRING)/$*
+	@sed "$(TWIN_SED)" rtl/$(TOP).sv > $(BROKEN_WIRING)/$*/$(TOP).sv
+	@grep -qF "$(TWIN_MARK)" $(BROKEN_WIRING)/$*/$(TOP).sv && ! cmp -s rtl/$(TOP).sv $(BROKEN_WIRING)/$*/$(TOP).sv \
+	  || { echo "reset-wiring-broken: FAIL, $*: the line to break was not found in the copy"; exit 1; }
+	@yosys -q -l $(BROKEN_WIRING)/$*/yosys.log \
+	  -p "read_slang --empty-blackboxes $(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(BROKEN_WIRING)/$*/$(TOP).sv proofs/cell_stubs.sv --top $(TOP); script proofs/reset_wiring.ys; write_json $(BROKEN_WIRING)/$*/$(TOP).json"
+	@python3 proofs/reset_wiring.py $(BROKEN_WIRING)/$*/$(TOP).json $(TOP) > $(BROKEN_WIRING)/$*/check.log; status=$$?; \
+	  grep -E "FAIL|PASS|other clear|core_rst_n" $(BROKEN_WIRING)/$*/check.log; \
+	  if [ $$status = 0 ]; then echo "reset-wiring-broken: FAIL, $*: the check passed the broken copy"; exit 1; fi; \
+	  if grep -qE "$(TWIN_FINDING)" $(BROKEN_WIRING)/$*/check.log; then \
+	    echo "reset-wiring-broken: PASS, $*: the check fails with \"$(TWIN_FINDING)\""; \
+	  else \
+	    echo "reset-wiring-broken: FAIL, $*: the check ended with status $$status and not the expected finding"; exit 1; \
+	  fi
 
 # ENDPOINTS UNDER EACH EXCEPTION
 # Counts by capture clock in the final netlist, for the exception table of the plan, and

@@ -7,12 +7,12 @@ import json
 import sys
 
 # Registers that may take a reset asserting at once, by name in the flattened top level.
+# The stages of the core reset synchronizer need no entry, since the check of the core
+# reset's source fails when they have an asynchronous control.
 EXCEPTIONS = [
-    ("u_core_reset.*", "stages of the core reset synchronizer"),
     ("u_port_reset.*", "stages of the port reset synchronizer"),
     ("u_stream_out.result_valid", "port flop, low as soon as rst_n asserts"),
     ("u_control.done", "port flop, low as soon as rst_n asserts"),
-    ("u_stream_in.u_clk_reset_sync.*", "stages of the input stream's reset synchronizer"),
 ]
 
 NO_CONTROL = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
