@@ -256,3 +256,134 @@ for none, and the test or run that covers it. Bench runs are named by their
        schedule; release 1.4 keeps the RTL of release 1.3.
      - the locked bench unchanged and passing, and ``fir_cycles`` of 4,124 in
        the release run
+   * - M1
+     - ``rst_n`` falls while a store or a stream write sits in the data
+       memory's macro input registers. Their asynchronous clears reach the
+       bits at different times, so at the next macro edge ``B_MEN`` and
+       ``B_WEN`` can still be high with ``B_ADDR`` partly cleared (row 0x155
+       seen as 0x145), and a word that no access named is overwritten. The
+       program memory's pins come from registers with the same clears.
+     - high
+     - The core reset asserts and releases at ``clk`` edges
+       (``soap_reset_clocked``). The macro input registers have no clear: the
+       enables clear at the edge after the core reset asserts, so an access
+       already registered completes whole, and address and data are not reset.
+       The program memory's enables are gated by the core reset on a timed
+       path. The ports keep a reset that asserts at once.
+     - ``proofs/macro_pins`` (no macro pin changes off a rising ``clk`` edge,
+       for any phase of ``rst_n``) and the reset wiring check, both failing on
+       release 1.4's RTL, with their twins; the clocked reset proof with its
+       twin (``make proofs``, ``make proofs-broken``); bench runs
+       ``reset_core`` and ``reset_min``
+   * - M2
+     - ``rst_n`` is released and ``fe_rst_n`` asserted 10 ns later. The input
+       FIFO's pointers were cleared by the OR of the two synchronized resets,
+       low only between the ``fe_rst_n`` assertion and the next ``clk`` edge,
+       0 to 4.28 ns, below the flip-flops' minimum pulse width. Part of
+       ``write_gray`` clears and ``write_bin`` does not, and the read side takes
+       up to 15 stale entries as written.
+     - high
+     - No asynchronous clear is formed from both resets. Each side clears its
+       own pointer pair at its own edges while it sees both resets, the front
+       end through four stages of its own reset; the read pair follows the
+       synchronized write pointer while it flushes.
+     - ``proofs/fifo_pointers`` (each pointer pair and synchronizer changes
+       only at its own clock's edges, across any pair of legal resets), which
+       fails on release 1.4's RTL, with its twin; bench runs ``reset_core``,
+       ``reset_fe`` and ``reset_min``
+   * - M3
+     - A one-bundle loop loads X word 300 in every cycle for 65535 x 65535
+       passes. An X packet to word 300 waits for port B, the parser stops
+       behind it, and a halt request written behind it never reaches control:
+       after 100,000 cycles the core still runs and ``sample_ready`` is low.
+     - high
+     - Port B waits at most 5 cycles: after 4 held cycles the memory raises a
+       hold, decode loads one cycle into its branch wait, and port A is idle
+       one cycle later. The request reaches decode through that register, so
+       issue keeps its inputs.
+     - ``blocked_halt`` (done within 69 cycles of the request, all 101 words
+       behind it taken), fails on release 1.4's RTL; ``collide`` store case
+   * - M4
+     - The FIR's one-bundle loop reads a Y coefficient word in 4 cycles in a
+       row while the host writes it, even with the same value. The hold delays
+       every later bundle while the loads already issued land on time, so the
+       iteration after it takes the pair loaded one iteration late: one tap
+       drops and another counts twice.
+     - high
+     - Stated in the interface specification (Data memory, Execution): the
+       hold changes load distances like a stall, and the host writes words
+       that a running program reads in 4 cycles in a row only while the core
+       is halted. Freezing RR to WB for the hold instead was not taken, since
+       an enable on the accumulate loop and every stage adds to the paths that
+       set the 7.14 ns period (section "Speed grade").
+     - ``collide`` store case: the model lands the write and adds the bubble
+       after the logged bundle, and the logged loads and the run length are
+       checked against it
+   * - M5
+     - The hold must stop issue in the cycle after the fourth held cycle. A
+       hold that is a register of its own in the memory adds an input to issue
+       from 2 mm away; one decided in that cycle needs the memory's word
+       compare inside the issue path.
+     - medium
+     - The memory's request is loaded into decode's branch wait, a register
+       that issue already reads. Port B waits at most 5 cycles and takes the
+       word in the sixth.
+     - ``blocked_halt`` and the ``collide`` store case (a 5-cycle wait); setup
+       slack of the issue paths in the path table of f23 (fetch align
+       +0.105 ns, AGU +0.099 ns, decode and interlock +0.148 ns)
+   * - M6
+     - The plan said that every ``clk`` register keeps its asynchronous clear
+       and also that a FIFO side keeps its pointer pair, so a reader cannot
+       tell whether ``rst_n`` alone clears the read pointer (stale words parsed)
+       or leaves it (payload words parsed as headers).
+     - high
+     - The plan names the registers without a clear and the read pair's rule:
+       it follows the synchronized write pointer while either reset is seen
+       and clears only while both are.
+     - bench runs ``reset_core`` (``rst_n`` mid-packet, the cut packet checked
+       as a prefix) and ``reset_fe``; ``proofs/fifo_pointers``
+   * - M7
+     - A clear that acts at once (the skid buffer on ``fe_rst_n``,
+       ``sample_ready`` on either reset) changes the FIFO's write enable just
+       before an ``fe_clk`` edge during a write, and the write pointer pair
+       takes a mix.
+     - medium
+     - No change: the write enable reaches the pair only through the single
+       flip-flop ``write_go``, which has no clear, and the pair loads at the
+       following edge from that resolved bit, so it changes by one step or not
+       at all. A front-end reset flushes the words in any case.
+     - ``proofs/fifo_pointers`` (each pair changes only at its own clock's
+       edges); the proof keeps the bits of one register together, so it
+       excludes a partial clear rather than showing it harmless
+   * - M8
+     - The reset exception table, its removal checks and the reset release
+       proof still describe ``soap_reset_sync`` as the core reset.
+     - medium
+     - A proof of ``soap_reset_clocked`` (two stages, changes only at an edge,
+       to the level that ``rst_n`` had at the edge before) with its twin, and
+       the exception endpoints timed again on the new layout.
+     - ``make proofs``, ``make proofs-broken``; sign-off's exception check
+   * - M9
+     - The program memory's new enable gate sits on the F1 path to ``A_MEN``,
+       which missed 7.14 ns by 0.129 ns on release 1.3's layout, and its source
+       drives the whole core reset tree.
+     - low
+     - None needed unless it fails: the path table of the new base shows it.
+     - ``make path-table PATH_TABLE_SLACK=0.3`` on f23's record run: no
+       endpoint of class "fetch F1 to the program macros" within 0.3 ns
+   * - M10
+     - With ``rst_n`` inside the first stage's window the core reset takes the
+       third edge, so "the second edge" is one short; the minimum reset length
+       was not derived for the new chains.
+     - low
+     - Both documents say second or third edge, and the plan derives the 8
+       cycles from the front end's four stages and its view of the core reset.
+     - bench run ``reset_min`` at 82 ns, in both release orders
+   * - M11
+     - The result engine reads in every cycle of a 1024-word burst, so an
+       input write to that memory cannot wait "a cycle".
+     - low
+     - The interface specification states that the input write waits while
+       the engine reads, at most until the burst ends, and that the engine
+       reads only while the core is halted.
+     - no bench case times this wait

@@ -10,8 +10,8 @@ the block. Port behaviour is in the interface specification.
 Revisions
 ---------
 
-Three revisions of the block are delivered, with the same ports, pins,
-outline, clock tree, macros and flip-flops.
+Two revisions of the block are delivered, with the same ports, pins, outline,
+clock tree, macros and flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -23,41 +23,32 @@ outline, clock tree, macros and flip-flops.
    * - base (``soapberry``)
      - 40 ps
      - 1.2 ns
-     - the flow from the frozen RTL
+     - the flow from the RTL
    * - ECO (``soapberry_eco``)
      - 60 ps
      - 0.8 ns
      - the ECO script in ``eco/`` on the routed base database
-   * - fix (``soapberry_fix``)
-     - 60 ps
-     - 0.8 ns
-     - the metal-only script in ``eco/fix/`` on the routed ECO database
 
 The ECO revision is for the industrial-temperature stepping. It differs from
 the base only by resized drivers, added buffers and hold buffers placed near
 their nets, and the wires that those changes touched. Its change count and
 hold-buffer share are given in the README and its run record.
 
-The fix revision changes one function: status word bit 48 is ``HALT_REQ``
-(interface specification, section "Result stream"). Nothing changes at the
-ports, pins or timing views' arcs, and the base layers are those of the ECO
-revision: no cell is added, removed, moved or resized, fill included. Seven
-spare cells are rewired (a flip-flop, a mux and a buffer of group 072 beside
-decode, the AND-OR of group 009 beside the result FIFO, and buffers of groups
-067, 016 and 012 along the way) and 21 nets are routed again on Metal1 to
-Metal5, with vias 1 to 4. TopMetal1 and TopMetal2 are untouched.
+Status word bit 48 is ``HALT_REQ`` in both revisions (interface
+specification, section "Result stream"). Releases 1.2 to 1.4 made it in a
+third, metal-only revision (tag ``v1.4``).
 
 Every revision carries 111 groups of spare cells over the standard-cell area,
 each with a scan flip-flop, a mux, an AND-OR, NAND, NOR, XOR, two inverters, a
 buffer, a delay cell and its ties (implementation plan, section "Spare
-cells"). After the fix revision 106 groups are whole.
+cells"). All groups are whole.
 
 Views
 -----
 
 ``make views`` builds the hand-off set of each revision under
-``build/views/base/``, ``build/views/eco/`` and ``build/views/fix/``
-(``VIEWS_REVISIONS="base eco fix"``), and ``make views-check`` reads every
+``build/views/base/`` and ``build/views/eco/`` (``VIEWS_REVISIONS="base
+eco"``), and ``make views-check`` reads every
 view back. None of these are committed, since they are rebuilt from the repository.
 
 .. list-table::
@@ -87,9 +78,9 @@ arrival, and that register differs by corner, so the SDC comes for each mode
 and corner. The timing model keeps no derate, so its early and late
 clock-to-output times differ by at most 3 ps, and it leaves out the
 exceptions between the two clocks. Timing the views in OpenSTA with each
-mode's SDC and each corner's SPEF gave the block's own worst slack within 1 ps
-on the base layout of release 1.4 (layout f19: +0.058 ns setup at the slow
-corner against the flow's +0.057 ns, +0.145 ns hold at the fast corner).
+mode's SDC and each corner's SPEF gave the block's own worst slack of the flow
+on the base layout of release 1.5 (layout f23: +0.024 ns setup at the slow
+corner and +0.104 ns hold at the fast corner, as the flow's own timing).
 
 Placement
 ---------
@@ -115,7 +106,8 @@ Power
 The block's ``VDD`` and ``VSS`` pins are TopMetal1 straps, 2.2 um wide at a
 75.6 um pitch per pair, joined to the Metal1 rails by via stacks at most two
 cuts wide. Inside a zone at each data memory stack's inner top corner the rails
-have no via stack and are fed along Metal1 from outside it. The chip's
+have no via stack and are fed along Metal1 from outside it, and in the span
+between the two zones they have via stacks under every other strap pair. The chip's
 TopMetal2 straps cross them and connect with vias at every crossing. The
 block's static IR drop is analysed with feed points at those crossings,
 with the chip's straps at a 100 um pitch in each direction, and is held to 3%
@@ -128,38 +120,39 @@ the TopMetal1 pins.
 The block has one supply: the SRAMs' array and periphery pins join ``VDD``
 with the cells, so the whole power is drawn from ``VDD`` and returned on
 ``VSS``. In sign-off's workload run (the 64-tap FIR, typical corner 1.2 V
-and 25 C) release 1.4 takes 88.96 mW at 7.14 ns on the base and 88.97 mW on
-the ECO and fix revisions (layout f19, ECO run e10, fix run f3). Release 1.3
-(tag ``v1.3``) takes 84.99 mW at 7.69 ns on each revision (runs f18, e9 and
-f2), and release 1.2 took 107.97 mW.
+and 25 C) release 1.5 takes 88.03 mW at 7.14 ns on the base and 88.04 mW on
+the ECO revision (layout f23, ECO run e11). Release 1.4 (tag ``v1.4``) took
+88.96 to 88.97 mW at 7.14 ns, release 1.3 84.99 mW at 7.69 ns and release
+1.2 107.97 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - group, mW
-     - release 1.3 at 7.69 ns
      - release 1.4 at 7.14 ns
+     - release 1.5 at 7.14 ns
    * - SRAM macros
-     - 13.34
+     - 14.09
      - 14.09
    * - flip-flops
-     - 33.31 to 33.32
      - 35.63 to 35.64
+     - 35.50 to 35.51
    * - logic
-     - 20.51 to 20.52
      - 22.57 to 22.58
+     - 21.57 to 21.58
    * - clock network
-     - 17.83
      - 16.67 to 16.68
+     - 16.87
    * - leakage (inside the groups)
      - 0.02
      - 0.02
 
-The saving comes from fewer SRAM accesses: program memory is not read again
-for the line its outputs hold, and a data-memory load reads only the macros
-that hold its halfwords. No port, pin, timing arc, clock gate or clock tree
-structure changes with it, and the power of another program depends on how
-often it leaves a one-line loop and loads at odd halfword offsets.
+The saving of release 1.3 over 1.2 comes from fewer SRAM accesses: program
+memory is not read again for the line its outputs hold, and a data-memory load
+reads only the macros that hold its halfwords. No port, pin, timing arc, clock
+gate or clock tree structure changes with it, and the power of another program
+depends on how often it leaves a one-line loop and loads at odd halfword
+offsets.
 
 SRAM power for the chip budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,9 +165,11 @@ cycles, and the product then counts too few reads. A program macro reads in
 0.143 of the workload's cycles, for example, and the product gives its read
 state 0.021. We therefore also price the counted cycles. A probe bound into
 the RTL's macro wrappers counts the edges of each port by state in the
-workload run. The fix revision's RTL patch changes no memory enable, so one
-count serves all three revisions, and the counts equal those that the macro
-pins' duties give in sign-off's workload runs of f18, e9 and f2.
+workload run. The counts of release 1.5 equal those of releases 1.3 and 1.4,
+since the workload meets no port-B hold, and apart from 2 or 3 clock edges at
+power-up, whose enables are unknown until the first edge in reset and are
+priced at the port's largest energy, they equal those that the macro pins'
+duties give in sign-off's workload runs.
 
 Both macro types take the same energy per clock edge from their Liberty at
 sign-off's power corner (typical, 1.2 V and 25 C). A read is the clock pin's
@@ -233,54 +228,51 @@ Enabled, read and write cycles of each macro in the workload run:
      - 32
      - 8
 
-Workload power in mW, sign-off's figure of each revision beside the one from
-counted cycles:
+Workload power in mW, sign-off's figure beside the one from counted cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - sign-off at 7.69 ns (1.3)
-     - counted at 7.69 ns (1.3)
      - sign-off at 7.14 ns (1.4)
      - counted at 7.14 ns (1.4)
+     - sign-off at 7.14 ns (1.5)
+     - counted at 7.14 ns (1.5)
    * - program macros (4)
-     - 0.46
-     - 2.84
      - 0.49
      - 3.02
+     - 0.49
+     - 3.03
    * - data macros (8)
-     - 12.87
-     - 22.51
      - 13.60
      - 23.99
+     - 13.60
+     - 24.03
    * - all macros
-     - 13.34
-     - 25.34
      - 14.09
      - 27.02
+     - 14.09
+     - 27.06
    * - block
-     - 84.99
-     - 97.00
      - 88.96 to 88.97
      - 101.89 to 101.90
+     - 88.03
+     - 101.00
 
 The counted columns spread the counted energy over sign-off's workload time
 and add the leakage and sign-off's own power of the macros' address, data and
-mask pins and output nets (1.38 mW at 7.69 ns and 1.47 mW at 7.14 ns), which
-the product does not change. Their block figure is sign-off's total with the
-counted macros in place of sign-off's. The chip should budget the larger
-total: 101.9 mW a block at 7.14 ns (release 1.4), or 97.0 mW at 7.69 ns
-(release 1.3). Sign-off's 88.96 mW is the figure that the power goal of
-97.0 mW holds at 7.14 ns, and the counted total is a budget figure only. The
-counts are the same at both periods, since the workload runs the same cycles.
+mask pins and output nets (1.47 mW at 7.14 ns), which the product does not
+change. Their block figure is sign-off's total with the counted macros in
+place of sign-off's. The chip should budget the larger total: 101.0 mW a block
+at 7.14 ns (release 1.5). Sign-off's 88.03 mW is the figure that the power
+goal of 97.0 mW holds, and the counted total is a budget figure only.
 
-Sign-off's figures at 7.69 ns come from the record runs of f18, e9 and f2 at
-commit 2de63c3, those at 7.14 ns from the record runs of f19, e10 and f3
-(runs/signoff.csv at commit ccdf9da). The counted ones come from ``make
-macro-power`` with ``MACRO_POWER_PERIOD`` set to the period and
-``MACRO_POWER_RUNS`` naming those record runs (run record "SRAM macro power
-from counted cycles").
+Sign-off's figures of release 1.5 come from the record run of f23 (run record
+021-repairs), those of release 1.4 from the record runs of f19, e10 and f3
+(``runs/signoff.csv`` at commit ccdf9da). The counted ones come from ``make
+macro-power`` with ``MACRO_POWER_RUNS`` naming those record runs (run record
+"SRAM macro power from counted cycles"); release 1.3's figures at 7.69 ns are
+in this file at tag ``v1.3``.
 
 Clocks and resets
 -----------------
@@ -328,8 +320,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay from the clock port to the register clock pins, with
-extracted parasitics, on the base layout of release 1.4 (layout f19, ``make
-views-clocks`` on its databases at commit ccdf9da):
+extracted parasitics, on the base layout of release 1.5 (layout f23, ``make
+views-clocks``); the ECO revision's tree is the same to 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -342,40 +334,39 @@ views-clocks`` on its databases at commit ccdf9da):
      - SRAM clock advance, least
    * - ``clk``
      - slow
-     - 8,474
-     - 2.324 ns
-     - 2.214 to 2.428 ns
-     - 1.256 ns (at least 0.8)
+     - 8,481
+     - 2.200 ns
+     - 2.110 to 2.354 ns
+     - 1.147 ns (at least 0.8)
    * - ``clk``
      - fast
-     - 8,474
-     - 0.999 ns
-     - 0.951 to 1.040 ns
-     - 0.477 ns (at least 0.35)
+     - 8,481
+     - 0.988 ns
+     - 0.934 to 1.084 ns
+     - 0.465 ns (at least 0.35)
    * - ``fe_clk``
      - slow
-     - 796
-     - 1.360 ns
-     - 1.346 to 1.380 ns
+     - 802
+     - 1.173 ns
+     - 1.155 to 1.194 ns
      -
    * - ``fe_clk``
      - fast
-     - 796
-     - 0.617 ns
-     - 0.607 to 0.625 ns
+     - 802
+     - 0.571 ns
+     - 0.560 to 0.587 ns
      -
 
 The chip's own clock tree should allow for this insertion at the block's
-clock pins. The port registers lie within 0.111 ns (slow) and 0.046 ns (fast)
-of the mean arrival. Release 1.3's figures (layout f18) are in this file at
-tag ``v1.3``.
+clock pins. The port registers lie within 0.060 ns (slow) and 0.021 ns (fast)
+of the mean arrival. Release 1.4's figures (layout f19) are in this file at
+tag ``v1.4``.
 
 Port timing
 -----------
 
-From the base layout's timing models (layout f19, ``make views`` on its
-databases at commit ccdf9da), at 0.1 ns transition on clock and data and the
-SDC's loads on the outputs, relative to the clock at the block's pin:
+From the base layout's timing models (layout f23, ``make views``), as ``make
+views-check`` summarizes their arcs, relative to the clock at the block's pin:
 
 .. list-table::
    :header-rows: 1
@@ -384,26 +375,34 @@ SDC's loads on the outputs, relative to the clock at the block's pin:
      - clock
      - slow corner
      - fast corner
-   * - ``sample_data``, ``sample_valid`` setup, hold
+   * - ``sample_data`` setup, hold
      - ``fe_clk``
-     - at most -0.446 ns and 0.806 ns
-     - at most -0.244 ns and 0.403 ns
+     - -0.203 to 0.933 ns, -0.523 to 0.471 ns
+     - -0.126 to 0.196 ns, -0.033 to 0.247 ns
+   * - ``sample_valid`` setup, hold
+     - ``fe_clk``
+     - 0.162 ns, 0.158 ns
+     - -0.044 ns, 0.172 ns
    * - ``result_ready`` setup, hold
      - ``clk``
-     - 0.041 ns, 1.574 ns
-     - -0.005 ns, 0.700 ns
-   * - ``result_data``, ``result_valid`` clock to output
+     - 0.276 ns, 1.407 ns
+     - 0.046 ns, 0.675 ns
+   * - ``result_data`` clock to output, late
      - ``clk``
-     - 2.941 to 3.611 ns
-     - 1.268 to 1.484 ns
-   * - ``done`` clock to output
+     - 2.761 to 3.119 ns
+     - 1.228 to 1.352 ns
+   * - ``result_valid`` clock to output, late
      - ``clk``
-     - 3.826 ns
-     - 1.551 ns
-   * - ``sample_ready`` clock to output
+     - 2.968 ns
+     - 1.307 ns
+   * - ``done`` clock to output, late
+     - ``clk``
+     - 3.109 ns
+     - 1.357 ns
+   * - ``sample_ready`` clock to output, late
      - ``fe_clk``
-     - 1.994 ns
-     - 0.884 ns
+     - 2.964 ns
+     - 1.292 ns
 
 ``result_ready`` has 2.71 ns inside the block at 7.14 ns (7.14 less its
 4.2 ns input delay and the 0.23 ns uncertainty).

@@ -378,14 +378,12 @@ Exceptions
 ~~~~~~~~~~
 
 Eight exception commands apply in both sign-off modes, and the constraints
-hold no multicycle path. Sign-off's exception check reports 12 exceptions,
-which matches these eight and the four case analyses. The endpoint counts in
-the table are that check's own, from ``signoff run signoff/soapberry.toml
---only sdc,exceptions`` on the routed layout of the frozen RTL. Together they
-cover 22,254 endpoints, the figure of the whole sign-off run in the run record
-Frozen RTL, derived outline and whole sign-off, which times 56,294 endpoints
-in all. A hold false path covers the same pins as the maximum delay with the
-same start.
+hold no multicycle path. Sign-off's exception check reports 12 exceptions, which
+matches these eight and the four case analyses, each with its reason and each
+matching paths, over 16,312 of the 54,223 endpoints that the whole sign-off run
+of layout f23 times (record run of release 1.5). The endpoint counts in the
+table are from ``make exception-endpoints`` on f23's routed netlist, by mode. A
+hold false path covers the same pins as the maximum delay with the same start.
 
 .. list-table::
    :header-rows: 1
@@ -400,60 +398,60 @@ same start.
    * - port ``rst_n``
      - every pin it reaches
      - ``set_max_delay -ignore_clock_latency 7.14``
-     - 6
-     - 8,936
+     - 5
+     - 7,776
      - asynchronous input, bounded to one ``clk`` period
      - slack check
    * - port ``rst_n``
      - every pin it reaches
      - ``set_false_path -hold``
-     - 6
-     - 8,936
+     - 5
+     - 7,776
      - no removal window to hold
-     - reset release proof in ``func``, shift reset timing check in
-       ``shift`` (both below)
+     - reset release and clocked reset proofs in ``func``, shift reset timing
+       check in ``shift`` (both below)
    * - port ``fe_rst_n``
      - every pin it reaches
      - ``set_max_delay -ignore_clock_latency 7.14``
-     - 4
-     - 813
+     - 7
+     - 214
      - asynchronous input, bounded to one ``clk`` period
      - slack check
    * - port ``fe_rst_n``
      - every pin it reaches
      - ``set_false_path -hold``
-     - 4
-     - 813
+     - 7
+     - 214
      - no removal window to hold
      - as for ``rst_n``
    * - clock ``clk``
      - clock ``fe_clk``
      - ``set_max_delay -ignore_clock_latency 7.14``
-     - 599
-     - 599
+     - 7
+     - 7
      - asynchronous clocks, Gray pointers through two-stage synchronizers
-     - crossings check, bench reset runs
+     - crossings check, FIFO pointer proof, bench reset runs
    * - clock ``clk``
      - clock ``fe_clk``
      - ``set_false_path -hold``
-     - 599
-     - 599
+     - 7
+     - 7
      - no hold relation between asynchronous clocks
-     - crossings check, bench reset runs
+     - crossings check, FIFO pointer proof, bench reset runs
    * - clock ``fe_clk``
      - clock ``clk``
      - ``set_max_delay -ignore_clock_latency 7.14``
-     - 85
-     - 85
+     - 70
+     - 70
      - pointers and FIFO words bounded to one ``clk`` period
-     - crossings check, bench reset runs
+     - crossings check, FIFO pointer proof, bench reset runs
    * - clock ``fe_clk``
      - clock ``clk``
      - ``set_false_path -hold``
-     - 85
-     - 85
+     - 70
+     - 70
      - no hold relation between asynchronous clocks
-     - crossings check, bench reset runs
+     - crossings check, FIFO pointer proof, bench reset runs
 
 The ``flow`` mode adds a maximum delay and a hold false path from
 ``test_mode``, a static control, and has no case analysis, so there the reset
@@ -504,57 +502,63 @@ the path.
 Reset exceptions inside one clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold false paths from ``rst_n`` into ``clk`` registers and from
-``fe_rst_n`` into ``fe_clk`` registers are the only false paths that start and
-end in one clock. They remove removal checks. To see what they hide, ``make
+The hold false paths from ``rst_n`` and ``fe_rst_n`` are the only false paths
+that start and end in one clock. They remove hold and removal checks at the
+first stages of the reset synchronizers. To see what they hide, ``make
 exception-endpoints`` also times the final netlist at the fast corner on the
-parasitics that sign-off extracted in that run, with only these two hold
-false paths lifted. The input delay of 0 on each reset then places its change
-at the clock edge.
+parasitics that sign-off extracted, with only these two hold false paths
+lifted. The input delay of 0 on each reset then places its change at the clock
+edge. The figures below are those of layout f23 on its record run's
+parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - from
-     - removal checks
+     - checks
      - failing
      - worst slack
    * - ``func``
      - ``rst_n``
-     - 4
-     - 4
-     - -0.391 ns, ``u_core_reset.sync_last``
+     - 3
+     - 3
+     - -0.367 ns, ``u_core_reset.sync_stages[0]``
    * - ``func``
      - ``fe_rst_n``
-     - 2
+     - 3
      - 0
-     - +0.257 ns
+     - +0.527 ns
    * - ``shift``
      - ``rst_n``
-     - 8,341
-     - 18
-     - -0.391 ns, ``u_core_reset.sync_last``
+     - 7,769
+     - 487
+     - -0.425 ns, ``u_xagu.modifier[41]``
    * - ``shift``
      - ``fe_rst_n``
-     - 796
+     - 212
      - 0
-     - +0.257 ns
+     - +0.527 ns
 
-In ``func`` the removal checks sit on the synchronizer stages, and a release
-inside their window is what the synchronizer is for. The proof
-``proofs/reset_release.sby`` (``make proofs``) shows for ``soap_reset_sync``
-with ``test_mode`` low that the domain reset asserts as soon as the raw reset
-does, rises only at a rising clock edge, and only at the second rising edge
-after the raw reset rose or later. At the edge that can violate removal the
-last stage therefore still loads the cleared first stage, so only the first
-stage can go metastable, and the last stage does not pass it on. The proof
-fails as it should on a copy of ``soap_reset_sync`` whose last stage loads 1
-(``make proofs-broken``). The crossings check confirms on the final netlist
-that in ``func`` the raw resets reach only these chains.
+In ``func`` the checks sit on the first stages of the synchronizers, and a
+change inside their window is what a synchronizer is for. The proof
+``proofs/reset_release.sby`` (``make proofs``) shows for ``soap_reset_sync``,
+which the port flags and the front end take, that with ``test_mode`` low the
+domain reset asserts as soon as the raw reset does, rises only at a rising
+clock edge, and only at the second rising edge after the raw reset rose or
+later. At the edge that can violate removal the last stage therefore still
+loads the cleared first stage, so only the first stage can go metastable, and
+the last stage does not pass it on. The proof fails as it should on a copy of
+``soap_reset_sync`` whose last stage loads 1 (``make proofs-broken``). The
+proof ``proofs/reset_clocked.sby`` shows the same for ``soap_reset_clocked``,
+the core reset: its output changes only at a rising edge, always to the level
+that the raw reset had at the edge before, so the edge whose window the raw
+reset meets upsets only the first stage; its twin, whose stages all load the
+raw reset, fails. The crossings check confirms on the final netlist that in
+``func`` the raw resets reach only these chains.
 
 In ``shift`` the written reason does not hold. The resets act directly on
-8,341 ``clk`` and 796 ``fe_clk`` registers, and 18 of them would fail removal
+7,769 ``clk`` and 212 ``fe_clk`` registers, and 487 of them would fail removal
 if ``rst_n`` changed at a ``clk`` edge. The exception is therefore true only
 for a test program that keeps the resets away from the clock edges, and we
 set this rule for shift: ``rst_n`` and ``fe_rst_n`` change at least 10 ns (a
@@ -563,7 +567,7 @@ quarter of the shift period) away from every rising edge of ``clk`` and
 resets at the falling edge. Removal then gains the 10 ns, and recovery holds
 because the reset reaches every pin within the 7.14 ns bound of its maximum
 delay, which the slack check meets. The same rule covers the reset paths into
-the other clock in ``shift`` (594 and 17 endpoints), which the crossings check
+the other clock in ``shift`` (2 endpoints each way), which the crossings check
 does not search, since it takes ``shift`` as a mode that only shifts.
 
 The checker ``soap_exception_checks`` in ``tb/exception_checks.sv`` is bound
@@ -589,16 +593,19 @@ Crossing exceptions
 ~~~~~~~~~~~~~~~~~~~
 
 The crossing exceptions and the reset paths between the clocks in ``func``
-are covered by sign-off's crossings check as far as it judges structure. Run
-alone on the same layout, it passed 9 of 9 items: the Gray pointer
+are covered by sign-off's crossings check as far as it judges structure. In the
+record run of layout f23 it passed 11 of 11 items: the Gray pointer
 synchronizers (8 crossings), the FIFO words qualified by the synchronized
-write pointer (512), and the reset chains of ``rst_n`` (4), ``fe_rst_n`` (3)
-and the synchronized front-end reset (1). It takes the entry for the reset
-synchronizer outputs that clear the other side of the FIFO (610 crossings) on
-its reason alone and prints it as not verified, and by its own description it
-leaves reset-domain crossings and the Gray coding to the bench. Those rest on
-the bench's reset runs (``reset_core``, ``reset_fe`` and ``reset_min``), which
-were not reviewed for this note.
+write pointer (512), the chains of ``fe_rst_n`` (2, 1 and 2), of ``rst_n`` (3),
+of the core reset into ``fe_clk`` (1) and of the synchronized front-end reset
+(1). It takes the entry for the port reset that clears ``sample_ready`` (1
+crossing) on its reason alone and prints it as not verified, and by its own
+description it leaves the Gray coding and pulse widths to the bench. The FIFO
+pointer proof covers those for the pointers: each pair and its synchronizers
+change only at their own clock's edges across any pair of legal resets, and
+the read side sees the write pointer move by one step at a time. The rest
+rests on the bench's reset runs (``reset_core``, ``reset_fe`` and
+``reset_min``).
 
 Floorplan
 ---------
@@ -680,7 +687,10 @@ cuts wide, with a Metal5 macro grid that crosses each SRAM's Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The core has no Metal5 straps, and a
 zone at each data memory stack's inner top corner has no via stacks from the
 rails, since their blockages on Metal2 to Metal5 overflowed global routing
-there (run record 006-overflow). Metal4 tracks lie at the layer's least pitch
+there (run record 006-overflow). In the span between the two zones, at the
+same height, the rails keep their via stacks only under every other pair of
+full-height straps, so each rail is fed every 151 um; that is done before
+global routing (``flow/route_grid.tcl``, run record 021-repairs). Metal4 tracks lie at the layer's least pitch
 of 0.42 um, the other signal layers at the cell pitch. The block's supply pins are on TopMetal1, and TopMetal2 is left to
 the chip. Static IR drop is analysed with the grid fed where the chip's
 TopMetal2 straps would cross the TopMetal1 pins, at the pitch stated in the
@@ -942,7 +952,7 @@ logic fell by 1.8 mW. The measures not taken stay in reserve.
 Speed grade
 -----------
 
-From release 1.4 ``clk`` runs at 140 MHz (7.14 ns) in all three revisions,
+From release 1.4 ``clk`` runs at 140 MHz (7.14 ns) in every revision,
 with the same uncertainties, derates, port budgets, outline and power goal.
 Nothing that a program or a port can see changes: no stage or cycle is added,
 load-to-use stays four bundles, the branch penalties stay as specified and the
@@ -1103,6 +1113,15 @@ Release 1.4 keeps that RTL. The failing paths of release 1.3's layout at
 no RTL change was made, every proof and check runs on the same RTL, and the
 release run's coverage and mutants are those of it.
 
+Release 1.5 changes the RTL for three faults that need it (design review rows
+M1 to M3): the core reset asserts at ``clk`` edges and no macro pin changes
+between edges, the input FIFO has no clear formed from both resets, and port B
+waits at most 5 cycles. It also takes in the halt cause of the fix revision
+(status word bit 48), since the block is laid out again. The RTL of release
+1.5 is that of commit 28fc034; the outline, the ports and every rule of the
+interface specification outside those changes stand, and the FIR still takes
+4,124 cycles.
+
 ECO revision
 ------------
 
@@ -1115,8 +1134,13 @@ flip-flops for that.
 Fix revision
 ------------
 
-A functional change after the base layers are made is done in metal with the
-spare cells, as revision ``soapberry_fix`` on the routed ECO revision. The RTL,
+Releases 1.2 to 1.4 carried a third revision, ``soapberry_fix``, that made the
+halt cause as a metal-only change on the routed ECO revision. Release 1.5 has
+the halt cause in its RTL, so only the base and ECO revisions are built. The
+revision's script, patches and sign-off configuration stay in ``eco/fix/``
+outside the build and CI, and run at commit ccdf9da (tag ``v1.4``), where the
+rest of this section holds. A functional change after the base layers are made
+is done in metal with the spare cells, on the routed ECO revision. The RTL,
 model and bench change as patches in ``eco/fix/`` that make applies to copies,
 so the frozen RTL of the first two revisions stays as it is. The layout script
 finds the change's signals by the registers around them, takes the nearest

@@ -232,3 +232,15 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 0
      - clean (main rules); extra rules on the base ended after 15 minutes
      - 115,728 base, 115,769 ECO and fix instances, fill aside
+   * - 021-repairs
+     - 5290125 (f20), 28fc034 (f21), 6e434d8 (f23)
+     - layouts f20 to f25 and x26 of the repaired RTL at 7.14 ns; ECO run e11
+       on f23; record runs of f23 and e11
+     - -0.363 f20, +0.107 x26, +0.131 f21, +0.210 f22, +0.024 f23, +0.163
+       f24, +0.129 f25 (flow); -0.272 f20, +0.099 f23 and e11 (sign-off)
+     - -81.3 f20; 0 from x26 on
+     - +0.097 f20, +0.108 f21, +0.104 f23, fast (flow); +0.102 f23, +0.101
+       e11 (sign-off)
+     - f21 8 tracks, f22 4, f23 1, f24 1, f25 2 in the last full route
+     - 0 router violations
+     - 115,797 f20, 113,816 f23, 113,894 e11 instances
