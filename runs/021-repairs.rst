@@ -44,8 +44,9 @@ The ``collide`` store case now expects the held write to land after one
 ("the burst is that of a run with no bubble"). Coverage on the new RTL is
 99.3% of lines and 98.3% of branches (99.8% and 99.3% before): the skid buffer
 of the input FIFO is no longer filled by any run, since the held write of the
-store case that filled it now lands within 5 cycles. Mutants: 30 of 30, and 18
-of 20 in control logic, the two survivors as before.
+store case that filled it now lands within 5 cycles. Mutants (record runs): 29 of 30,
+and 18 of 20 in control logic; the survivors are named in run record
+022-release.
 
 ``make proofs`` adds three checks and the clocked reset proof, each with twins
 in ``make proofs-broken``. The three checks were first run on release 1.4's

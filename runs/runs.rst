@@ -244,3 +244,12 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - f21 8 tracks, f22 4, f23 1, f24 1, f25 2 in the last full route
      - 0 router violations
      - 115,797 f20, 113,816 f23, 113,894 e11 instances
+   * - 022-release
+     - 5c6d123
+     - release sign-off of the two revisions at 7.14 ns (release 1.5)
+     - +0.099 base, +0.099 ECO (sign-off)
+     - 0
+     - +0.102 base, +0.101 ECO, fast (sign-off)
+     - 1 track in the last full route (listed)
+     - clean (main rules); extra rules not run
+     - 113,816 base, 113,894 ECO instances, fill aside
