@@ -458,13 +458,12 @@ The ``flow`` mode adds a maximum delay and a hold false path from
 exceptions cover every reset pin. Sign-off does not read that mode.
 
 The large count comes from ``shift``. With the synchronizers bypassed, the two
-reset exceptions of each port cover 8,936 and 813 pins, which is 19,498 of the
-22,254 endpoints. The crossing exceptions cover 684 endpoints in each mode
-(599 into ``fe_clk`` and 85 into ``clk``), 610 of them the reset pins of the
-FIFO words and pointers, which the synchronized reset of the other side
-clears. The split by capture clock below comes from ``make
-exception-endpoints`` on the same final netlist, and its totals equal the
-check's.
+reset exceptions cover 7,776 and 214 pins there. The crossing exceptions cover
+77 endpoints in each mode: 7 into ``fe_clk`` (the read pointer's synchronizer,
+the read enable, the core reset seen by the front end and the clear of
+``sample_ready``) and 70 into ``clk`` (the write pointer's synchronizer and the
+64 bits of the register that takes a FIFO word). The split by capture clock
+below comes from ``make exception-endpoints`` on f23's routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -476,24 +475,26 @@ check's.
      - held by case analysis
    * - ``func``
      - ``rst_n``
-     - 4, both stages of ``u_core_reset`` and of
-       ``u_stream_in.u_clk_reset_sync``
+     - 3, the data input of ``u_core_reset`` and both stages of
+       ``u_port_reset``
      - 0
      - 2
    * - ``func``
      - ``fe_rst_n``
-     - 1, data input of ``u_stream_in.u_fe_reset_seen``
-     - 2, both stages of ``u_stream_in.u_fe_reset_sync``
-     - 1
+     - 2, the data inputs of ``u_stream_in.u_fe_reset_seen`` and
+       ``u_stream_in.u_fe_reset_level``
+     - 3, both stages of ``u_stream_in.u_fe_reset_sync`` and the data input of
+       ``u_stream_in.u_fe_clear_reset``
+     - 2
    * - ``shift``
      - ``rst_n``
-     - 8,341
-     - 594
-     - 1
+     - 7,769
+     - 2
+     - 5
    * - ``shift``
      - ``fe_rst_n``
-     - 17
-     - 796
+     - 2
+     - 212
      - 0
 
 The last column counts multiplexer and gate inputs where a held select ends
