@@ -790,9 +790,8 @@ branch condition, therefore waits up to three cycles. A read of a register
 beyond ``NUM_DATA_REGS`` waits for no write. An ignored slot word, and the X
 store that a register branch drops, read no register and cause no stall.
 
-Port-B hold. No bundle issues in the cycle of a port-B hold (section Data
-memory), which counts like a stall cycle for every rule here. This hold and
-the lane-result stall are the only interlocks.
+The lane-result stall is the only interlock. Port B of the data memories
+never stalls the core (section Data memory).
 
 Register write order. A register read gives the value of the youngest of the
 writes it can see (lane results of every older bundle, and loads as above). Two
@@ -862,28 +861,22 @@ Data memory
 Port A serves the core and port B the stream engine (input writes and result
 reads). Each memory has its own port B.
 
-* Port A and port B on one word in one cycle: port A goes first, and port B
-  waits one cycle. A read on port B then returns the word as port A's store
-  left it; a write on port B lands after port A's read, which returns the old
-  word.
-* A load or store that touches both banks (an unaligned window, or a 32-bit
-  store at a halfword address of 3 mod 4) holds off port B on either word.
-* Port B waits at most 5 cycles. When port A has held off a port-B access in
-  4 cycles in a row, no bundle issues in the next cycle (the port-B hold), so
-  port A makes no access in the cycle after it, and port B takes the word then
-  at the latest. A program that uses one word on port A in every cycle
-  therefore loses one issue cycle for each port-B access that meets it, and
-  such an access lands in the middle of the program's run: loads that issue
-  after it see the new word. A port-B access that waits 1 to 3 cycles costs the
-  core nothing, and a run that gets no port-B traffic never holds.
-* Like a stall, the hold delays every later bundle by one cycle while the
-  loads already issued land on time, so a bundle after the hold can see a
-  younger load than it would without it (Execution, load visibility). A loop
-  that uses a load a fixed number of iterations later, as the FIR kernel does,
-  then takes other operands for the iterations around the hold, also when the
-  port-B write leaves the word unchanged. The host must therefore not write a
-  word that a running program reads in 4 cycles in a row, and write such words
-  while the core is halted.
+* An input write on port B never waits for port A and never stalls the core.
+  When it meets a port-A access on one word in one cycle, the write takes the
+  word in that cycle. A load in that cycle returns the word as the write leaves
+  it, and a store in that cycle is overwritten in that word, as if the write
+  had landed just after it. A load or store that touches both words of a
+  window or store (an unaligned window, or a 32-bit store at a halfword
+  address of 3 mod 4) meets the write on each word alone.
+* An input write therefore lands in the cycle in which the stream engine
+  presents it, between two bundles' accesses. Loads that reach port A in that
+  cycle or later see the new word, earlier ones the old word, and no bundle
+  issues later than it would without the write. A write that leaves a word
+  unchanged changes nothing that a running program computes, whichever word
+  it takes and whenever.
+* A read on port B waits while port A uses its word, and then returns the
+  word as port A's store left it. The result engine reads only while the core
+  is halted, when port A is idle, so its reads never wait for port A.
 * The result engine and an input data packet on the same memory: the result
   engine's read goes first, and the input write waits as long as the engine
   reads in consecutive cycles, at most until the engine's burst of that halt

@@ -63,7 +63,6 @@ module soap_decode #(
   output logic [1:0][15:0]  agu_setup_value,
 
   // DATA MEMORIES
-  input  logic [1:0]        port_b_hold,     // RR
   output logic [1:0]        mem_load,        // RR
   output logic [1:0]        mem_store,       // RR
   output logic [1:0]        mem_round,       // RR
@@ -608,13 +607,10 @@ module soap_decode #(
       loop_end        <= '0;
       loop_count      <= '0;
     end else begin
-      // The port-B hold takes one cycle of the branch wait, so issue keeps its inputs.
       if (branch_taken) begin
         branch_wait <= 2'd3;
       end else if (branch_wait != 2'd0) begin
         branch_wait <= branch_wait - 2'd1;
-      end else if (|port_b_hold) begin
-        branch_wait <= 2'd1;
       end
       redirect        <= branch_taken;
       redirect_addr   <= rr_branch_target;

@@ -25,8 +25,7 @@ module soap_dmem (
   input  logic [9:0]  b_rd_word,
   output logic        b_rd_ready,
   output logic        b_rd_data_valid,
-  output logic [63:0] b_rd_data,
-  output logic        b_hold
+  output logic [63:0] b_rd_data
 );
 
   // PORT A ACCESS
@@ -101,42 +100,30 @@ module soap_dmem (
   end
 
   // PORT B ARBITRATION
-  // Port B waits for any word that port A uses at the same macro edge, and a read goes before a write.
-  logic [1:0][9:0] b_word;
-  logic [1:0]      b_held;
+  // A port-B write never waits for port A. Where it meets a port-A access on one word at one
+  // macro edge, port A makes no access in that word's bank and port B's write takes the word:
+  // a store's halfwords in that word are lost as if the write had landed after it, and a load
+  // takes that bank's halfwords from port B's output, which the write sends there (the macro's
+  // write-through). No row is ever accessed on both ports at one edge, since the macros have
+  // no collision logic. A port-B read waits while port A uses its word; the result engine
+  // reads only while the core is halted, so in use it never waits for port A.
+  logic            b_rd_held;
+  logic            b_read;
+  logic            b_write;
+  logic [1:0]      b_meets;      // [bank] the port-B write takes a word that port A uses there
 
-  assign b_word = {b_wr_word, b_rd_word};
+  assign b_rd_held = a_access && ((b_rd_word == a_word)
+                                  || (a_both_banks && (b_rd_word == a_next_word)));
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      b_held[port] = a_access && ((b_word[port] == a_word)
-                                  || (a_both_banks && (b_word[port] == a_next_word)));
-    end
-  end
-
-  logic b_read;
-  logic b_write;
-
-  assign b_rd_ready = !b_held[0];
-  assign b_wr_ready = !b_rd_valid && !b_held[1];
+  assign b_rd_ready = !b_rd_held;
+  assign b_wr_ready = !b_rd_valid;
   assign b_read = b_rd_valid && b_rd_ready;
   assign b_write = b_wr_valid && b_wr_ready;
 
-  // PORT B WAIT BOUND
-  // A request held in a fourth cycle in a row raises b_hold, and decode then issues
-  // nothing in the next cycle. Port A is idle in the cycle after, so port B waits at most
-  // 5 cycles.
-  logic       b_waiting;
-  logic [1:0] wait_count;
-
-  assign b_waiting = (b_rd_valid || b_wr_valid) && !b_read && !b_write;
-  assign b_hold = b_waiting && (wait_count == 2'd3);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_count <= '0;
-    end else begin
-      wait_count <= b_waiting ? wait_count + 2'd1 : 2'd0;
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      b_meets[bank] = b_write && a_access && (b_wr_word[0] == 1'(bank))
+                      && ((b_wr_word == a_word) || (a_both_banks && (b_wr_word == a_next_word)));
     end
   end
 
@@ -169,14 +156,15 @@ module soap_dmem (
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         for (int half = 0; half < 2; half++) begin
-          a_men[bank][half] <= a_access && (|touch[bank][2*half +: 2]);
-          a_wen[bank][half] <= a_store && (|touch[bank][2*half +: 2]);
-          a_ren[bank][half] <= a_load && (|touch[bank][2*half +: 2]);
+          a_men[bank][half] <= a_access && (|touch[bank][2*half +: 2]) && !b_meets[bank];
+          a_wen[bank][half] <= a_store && (|touch[bank][2*half +: 2]) && !b_meets[bank];
+          a_ren[bank][half] <= a_load && (|touch[bank][2*half +: 2]) && !b_meets[bank];
         end
         b_men[bank] <= (b_read && (b_rd_word[0] == 1'(bank)))
                        || (b_write && (b_wr_word[0] == 1'(bank)));
         b_wen[bank] <= b_write && (b_wr_word[0] == 1'(bank));
-        b_ren[bank] <= b_read && (b_rd_word[0] == 1'(bank));
+        // write-through only where a load takes the written word
+        b_ren[bank] <= (b_read && (b_rd_word[0] == 1'(bank))) || (a_load && b_meets[bank]);
       end
     end
   end
@@ -296,22 +284,32 @@ module soap_dmem (
 
   // PORT A LOAD PIPELINE
   logic [2:0][2:0] load_place;   // {first bank, offset} in EX1, EX2, EX3
+  logic [2:0][1:0] load_met;     // [stage][bank] the bank's word comes from port B's write
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_place <= '0;
+      load_met <= '0;
     end else begin
       load_place <= {load_place[1:0], a_first_bank, a_offset};
+      load_met <= {load_met[1:0], b_meets & {2{a_load}}};
     end
   end
 
   // EX3 BANK MERGE AND ALIGN
-  logic [127:0] window_words;
-  logic [1:0]   window_offset;
+  logic [1:0][63:0] bank_words;
+  logic [127:0]     window_words;
+  logic [1:0]       window_offset;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_words[bank] = load_met[2][bank] ? b_capture[bank] : a_capture[bank];
+    end
+  end
 
   assign window_offset = load_place[2][1:0];
-  assign window_words = load_place[2][2] ? {a_capture[0], a_capture[1]}
-                                         : {a_capture[1], a_capture[0]};
+  assign window_words = load_place[2][2] ? {bank_words[0], bank_words[1]}
+                                         : {bank_words[1], bank_words[0]};
   assign a_load_data = window_words[16*window_offset +: 64];
 
   // PORT B READ PIPELINE

@@ -282,7 +282,6 @@ module soapberry #(
   logic [1:0][1:0]   agu_setup_reg;
   logic [1:0][1:0]   agu_setup_set;
   logic [1:0][15:0]  agu_setup_value;
-  logic [1:0]        port_b_hold;
   logic [1:0]        mem_load;
   logic [1:0]        mem_store;
   logic [1:0]        mem_round;
@@ -342,7 +341,6 @@ module soapberry #(
     .agu_setup_reg   (agu_setup_reg),
     .agu_setup_set   (agu_setup_set),
     .agu_setup_value (agu_setup_value),
-    .port_b_hold    (port_b_hold),
     .mem_load        (mem_load),
     .mem_store       (mem_store),
     .mem_round       (mem_round),
@@ -542,8 +540,7 @@ module soapberry #(
     .b_rd_word       (x_rd_word),
     .b_rd_ready      (x_rd_ready),
     .b_rd_data_valid (x_rd_data_valid),
-    .b_rd_data       (x_rd_data),
-    .b_hold          (port_b_hold[0])
+    .b_rd_data       (x_rd_data)
   );
 
   soap_dmem u_ymem (
@@ -566,8 +563,7 @@ module soapberry #(
     .b_rd_word       (y_rd_word),
     .b_rd_ready      (y_rd_ready),
     .b_rd_data_valid (y_rd_data_valid),
-    .b_rd_data       (y_rd_data),
-    .b_hold          (port_b_hold[1])
+    .b_rd_data       (y_rd_data)
   );
 
 endmodule
