@@ -23,7 +23,6 @@ module dmem_touch (
   logic        b_rd_ready;
   logic        b_rd_data_valid;
   logic [63:0] b_rd_data;
-  logic        b_hold;
 
   // Every other port takes the signal of its name, so a port added to the unit stops the
   // proof here rather than being left free.
@@ -100,7 +99,8 @@ module dmem_touch (
   // MEMORY REFERENCE
   // Content of the watched word as the macros should hold it. An access in cycle t reaches
   // the macros at the edge ending t+1, on both ports, unless the reset is asserted at the
-  // edge ending t. Once registered it completes, also in reset.
+  // edge ending t. Once registered it completes, also in reset. A stream write lands after
+  // a store of the same cycle on the word, so it overwrites the store's halfwords.
   logic [63:0]      word_content;
   logic [3:0]       pending_mask;
   logic [3:0][15:0] pending_halves;
@@ -143,9 +143,11 @@ module dmem_touch (
     check_stage <= {check_stage[2:1], load_check};
     select_stage <= {select_stage[2:1], load_select};
 
-    // the macro read takes the content as it stands in cycle t+1
+    // the macro read takes the content as it stands in cycle t+1, or the word that a
+    // stream write of cycle t puts there
     for (int i = 0; i < 4; i++) begin
-      load_expected[2][i] <= word_content[16*select_stage[1][i] +: 16];
+      load_expected[2][i] <= pending_stream ? pending_stream_data[16*select_stage[1][i] +: 16]
+                                            : word_content[16*select_stage[1][i] +: 16];
     end
     load_expected[3] <= load_expected[2];
   end
@@ -185,6 +187,9 @@ module dmem_touch (
 
   // PROPERTIES
   always_comb begin
+    // a stream write waits only for a stream read
+    write_never_waits: assert (b_wr_ready || b_rd_valid);
+
     if (started) begin
       // stores and stream writes change exactly their halfwords of the watched word
       word_written: assert (macro_content == word_content);
@@ -220,6 +225,8 @@ module dmem_touch (
   always_comb begin
     stream_read_checked: cover (started && rst_n && read_live[3] && read_watched[3]
                                 && (read_expected[3] != '0));
+    load_meets_write: cover (started && rst_n && load_live[3] && (check_stage[3] != 4'd0)
+                             && (dut.load_met[2] != 2'd0));
     saturated_store: cover (started && rst_n && a_store && a_round && (store_mask != 4'd0)
                             && (rounded_half == 16'h8000));
   end

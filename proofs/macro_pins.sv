@@ -67,7 +67,6 @@ module macro_pins (
   logic         b_rd_ready;
   logic         b_rd_data_valid;
   logic [63:0]  b_rd_data;
-  logic         b_hold;
   logic [127:0] fetch_rdata;
 
   soap_dmem u_dmem (

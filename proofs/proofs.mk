@@ -55,8 +55,10 @@ proofs-memory:
 
 # Each memory proof on a copy with one fault, which must fail on the named assertion:
 # a program write that leaves the line held, a load touch mask missing the halfword at
-# the offset, and a store touch mask missing halfword 3.
-MEMORY_TWINS := pmem-write-keeps-hold dmem-load-touch dmem-store-touch
+# the offset, a store touch mask missing halfword 3, a load that meets a stream write and
+# takes port A's output, and port A left on in the bank that a stream write takes.
+MEMORY_TWINS := pmem-write-keeps-hold dmem-load-touch dmem-store-touch dmem-met-load-port-a \
+  dmem-met-port-a-on
 BROKEN_MEMORY := $(PROOF_DIR)/broken_memory
 proofs-memory-broken: $(addprefix proofs-memory-broken-,$(MEMORY_TWINS))
 
@@ -80,6 +82,20 @@ proofs-memory-broken-dmem-store-touch: TWIN_FROM := : first_mask;
 proofs-memory-broken-dmem-store-touch: TWIN_TO := : {1'b0, first_mask[2:0]};
 proofs-memory-broken-dmem-store-touch: TWIN_MODEL := sram_tp_model.sv
 proofs-memory-broken-dmem-store-touch: TWIN_ASSERT := word_written
+
+proofs-memory-broken-dmem-met-load-port-a: TWIN_PROOF := dmem_touch
+proofs-memory-broken-dmem-met-load-port-a: TWIN_RTL := soap_dmem.sv soap_sram_tp.sv
+proofs-memory-broken-dmem-met-load-port-a: TWIN_FROM := ? b_capture\[bank\]
+proofs-memory-broken-dmem-met-load-port-a: TWIN_TO := ? a_capture[bank]
+proofs-memory-broken-dmem-met-load-port-a: TWIN_MODEL := sram_tp_model.sv
+proofs-memory-broken-dmem-met-load-port-a: TWIN_ASSERT := load_data
+
+proofs-memory-broken-dmem-met-port-a-on: TWIN_PROOF := dmem_touch
+proofs-memory-broken-dmem-met-port-a-on: TWIN_RTL := soap_dmem.sv soap_sram_tp.sv
+proofs-memory-broken-dmem-met-port-a-on: TWIN_FROM := !b_meets\[bank\];
+proofs-memory-broken-dmem-met-port-a-on: TWIN_TO := !1'b0;
+proofs-memory-broken-dmem-met-port-a-on: TWIN_MODEL := sram_tp_model.sv
+proofs-memory-broken-dmem-met-port-a-on: TWIN_ASSERT := no_collision
 
 # The fault goes into the first RTL file of the twin.
 proofs-memory-broken-%:
