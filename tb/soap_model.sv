@@ -169,7 +169,7 @@ package soap_model_pkg;
     bit        halt_cause = 0;        // HALT_REQ of the next status word
 
     // PORT B LANDING
-    longint    landing_after = -1;    // bundles of the run before the bubble, -1 for none
+    longint    landing_after = -1;    // bundles of the run before the write, -1 for none
     int        landing_memory = 0;
     int        landing_word = 0;
     bit [63:0] landing_value = 0;
@@ -314,10 +314,10 @@ package soap_model_pkg;
       endcase
     endfunction
 
-    // An input write that port A holds off until the core gives way lands in a bubble of one
-    // issue cycle. It is placed after the given number of bundles of the running program, so
-    // that the bundles before it see the old word, those after it the new one, and every
-    // distance counts the bubble.
+    // An input write to a word that a running program uses lands between two bundles' port-A
+    // accesses and costs no issue cycle. It is placed after the given number of bundles of the
+    // run, so that loads before it see the old word, loads after it the new one, and stores
+    // after it overwrite their halfwords of the written word.
     function void land_write(int memory, int w, bit [63:0] value, longint after_bundles);
       landing_after = after_bundles;
       landing_memory = memory;
@@ -1093,10 +1093,9 @@ package soap_model_pkg;
           if (jumped) sequential = 0;
         end
 
-        // PORT B BUBBLE
+        // PORT B LANDING
         if (bundles_issued == landing_after) begin
           poke_word(landing_memory, landing_word, landing_value);
-          next_issue++;
           landing_after = -1;
         end
         pc = next_pc;

@@ -944,11 +944,11 @@ module soapberry_tb;
     while ($realtime < start_time + after_cycles * clk_period) @(posedge clk);
   endtask
 
-  // A deferred run whose held input write landed in a bubble. The model's run without the
-  // bubble gives the first burst word that the write changed, and since each word of the
-  // store case logs the loads of two bundles, the bubble lies a few bundles before that word's
-  // pair. The run with the bubble after one of those bundles must give the whole burst, and
-  // it becomes the model.
+  // A deferred run into which an input write landed between two bundles. The model's run
+  // without the write gives the first burst word that the write changed, and since each word
+  // of the store case logs the loads of two bundles, the landing lies a few bundles before that
+  // word's pair. The run with the write landing after one of those bundles, and no issue cycle
+  // lost, must give the whole burst and the run length, and it becomes the model.
   localparam int LANDING_BEFORE = 16;
   localparam int LANDING_AFTER  = 32;
 
@@ -968,7 +968,7 @@ module soapberry_tb;
       if (changed < 0 && ((rx_log[i] ^ e.value) & e.mask) != 0) changed = i;
     end
     if (changed < 0) begin
-      fail($sformatf("%s: the burst is that of a run with no bubble, so the write never landed", what));
+      fail($sformatf("%s: the burst is that of a run without the write, so the write never landed", what));
       return;
     end
     for (longint after = 2 * changed - LANDING_BEFORE; after <= 2 * changed + LANDING_AFTER && found < 0; after++) begin
@@ -985,11 +985,11 @@ module soapberry_tb;
       if (same) found = after;
     end
     if (found < 0) begin
-      fail($sformatf("%s: burst word %0d is the first the write changed, and no bubble after bundle %0d to %0d gives the burst",
+      fail($sformatf("%s: burst word %0d is the first the write changed, and no landing after bundle %0d to %0d gives the burst",
                      what, changed, 2 * changed - LANDING_BEFORE, 2 * changed + LANDING_AFTER));
       return;
     end
-    $display("%s: burst word %0d changed first, the bubble follows bundle %0d of the run", what, changed, found);
+    $display("%s: burst word %0d changed first, the write follows bundle %0d of the run", what, changed, found);
     while (trial.expected.size() > first) void'(trial.expected.pop_back());
     trial.defer_run = 0;
     model = trial;
@@ -1051,9 +1051,9 @@ module soapberry_tb;
     for (int i = 0; i < 400 && i < rx_log.size(); i++) model.poke_word(MEM_Y, i, rx_log[i]);
     dump(MEM_X, 96, 8);
 
-    // Port A stores and loads one word every cycle, so the input write to that word lands
-    // only in a bubble of the core. The burst is checked once it has come, against the run
-    // with the bubble after the bundle that explains it.
+    // Port A stores and loads one word every cycle, and the input write to that word takes it
+    // between two bundles with no cycle lost. The burst is checked once it has come, against
+    // the run with the write after the bundle that explains it.
     read_case("tests/cases/collide_store.hex");
     model.defer_run = 1;
     send_section(0);
@@ -1562,11 +1562,12 @@ module soapberry_tb;
   // BLOCKED HALT
   // The blocked case reads X word 300 on port A in every cycle of a loop far longer than the
   // bench runs. An input write to that word, a halt request and a Y packet follow the start.
-  // The write is held for at most PORT_B_WAIT cycles, so the request and every word behind it
-  // go through. In the halt cause runs a HALT run of 300 bundles raises done about 317 clk
-  // periods after its start word, so the word's crossing and the drain take about 17. A
-  // request takes the same path, and REQUEST_CYCLES allows over three times that.
-  localparam int PORT_B_WAIT     = 5;      // most cycles port A holds off a port-B request
+  // The write does not wait for port A, so the request and every word behind it go through,
+  // and the allowance below still keeps PORT_B_WAIT cycles for it. In the halt cause runs a
+  // HALT run of 300 bundles raises done about 317 clk periods after its start word, so the
+  // word's crossing and the drain take about 17. A request takes the same path, and
+  // REQUEST_CYCLES allows over three times that.
+  localparam int PORT_B_WAIT     = 5;      // cycles allowed for the write to wait
   localparam int REQUEST_CYCLES  = 64;     // request taken to done, the held write aside
   localparam int STATUS_CYCLES   = 16;     // done to the status word, one data word first
   localparam int TAKEN_CYCLES    = 64;     // fe_clk periods for the request word to be taken

@@ -1,8 +1,8 @@
 ; Stores R6 to Y word 300 and loads that word back in alternate cycles for 500 passes,
 ; so that port A uses the word in every cycle, and logs each load to X words 0 to 499.
-; An input write to word 300 is held off until the core gives way for one issue cycle, so
-; the log shows the old upper halfwords before that bubble and the new ones after it, and
-; the run is one cycle longer than without the write.
+; An input write to word 300 takes the word between two bundles and costs no issue cycle.
+; The log shows the old upper halfwords before it and the new ones after it, the stores after
+; it put R6 back into the lower halfwords, and the run is as long as without the write.
 .start prog
 .out x, 0, 500
 .xdata 600
