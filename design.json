@@ -66,8 +66,8 @@
       "+test=reset_min +seed=6",
       "+test=collide",
       "+test=blocked_halt +then=loops",
-      "+test=hazards",
-      "+test=modulo",
+      "+test=hazards +then=rewrite_fir",
+      "+test=modulo +then=rewrite_loop",
       "+test=halt_cause +seed=7 +then=errors"
     ]
   },

@@ -1665,6 +1665,183 @@ module soapberry_tb;
     void'($urandom(seed));
   endtask
 
+  // UNCHANGED INPUT WRITES
+  // Single-word data packets that carry the value their word already holds, sent while a
+  // program runs that reads or stores those words. Such a write changes nothing that the
+  // program computes and costs no issue cycle, so the burst and the status word must be those
+  // of the run without the writes, which the model gives. The model's words are kept aside and
+  // their masks cleared, so that a run with other results comes to the checks below whole.
+  localparam int FIR_WRITE_DELAY   = 100;    // clk periods from the start word to the first write
+  localparam int FIR_COEFF_WRITES  = 60;
+  localparam int FIR_SAMPLE_WRITES = 20;
+  localparam int FIR_COEFF_WORDS   = 16;     // Y words 0 to 15, the modulo buffer
+  localparam int FIR_SAMPLE_WORDS  = 80;     // X words 0 to 79, x[-63] to x[255]
+  localparam int FIR_GAP_MAX       = 34;     // fe_clk periods between packets, at least 4
+  localparam int LOOP_WRITE_DELAY  = 60;
+  localparam int LOOP_WRITES       = 20;
+  localparam int LOOP_GAP_MAX      = 20;
+  localparam int LOOP_WORD         = 500;
+  localparam int SUM_WORD          = 900;
+  localparam int LANDED_CYCLES     = 20;     // clk periods for a word taken at the port to reach memory
+
+  typedef struct {
+    int memory;
+    int word;
+  } rewrite_t;
+
+  // Each packet is queued 4 to gap_max fe_clk periods after the one before, and the last one
+  // must reach memory while the program still runs.
+  task automatic send_rewrites(rewrite_t writes [$], int gap_max, string what);
+    foreach (writes[i]) begin
+      bit [63:0] payload [$];
+      fe_cycles($urandom_range(gap_max, 4));
+      payload.push_back(model.peek_word(writes[i].memory, writes[i].word));
+      send_packet(writes[i].memory == MEM_X ? 2 : 3, writes[i].word, payload);
+    end
+    wait_sent();
+    cycles(LANDED_CYCLES);
+    if (done !== 1'b0) fail($sformatf("%s: the run ended before the last of %0d writes had landed", what, writes.size()));
+  endtask
+
+  function automatic void set_aside(ref expect_word_t planned [$]);
+    planned = model.expected;
+    foreach (model.expected[i]) model.expected[i].mask = 0;
+  endfunction
+
+  // Findings are gathered and reported in one failure, since a simulator may stop at the first.
+  function automatic void report_findings(string findings [$], string what);
+    string text = "";
+    foreach (findings[i]) text = (i == 0) ? findings[i] : {text, ", and ", findings[i]};
+    if (findings.size() > 0) fail($sformatf("%s: %s", what, text));
+  endfunction
+
+  // Burst words against the model's, the run length aside, and the run length on its own.
+  function automatic void check_planned(expect_word_t planned [$], ref string findings [$]);
+    int misses = 0;
+    int first = -1;
+    if (rx_log.size() != planned.size()) begin
+      findings.push_back($sformatf("%0d result words came, expected %0d", rx_log.size(), planned.size()));
+      return;
+    end
+    foreach (planned[i]) begin
+      bit [63:0] mask = planned[i].mask;
+      if (planned[i].status) mask[31:0] = 0;
+      if (((rx_log[i] ^ planned[i].value) & mask) != 0) begin
+        misses++;
+        if (first < 0) first = i;
+      end
+    end
+    if (misses > 0)
+      findings.push_back($sformatf("%0d of %0d result words differ from the model, the first is word %0d: %h, model %h",
+                                   misses, planned.size(), first, rx_log[first], planned[first].value));
+    if (rx_log[rx_log.size() - 1][31:0] != planned[planned.size() - 1].value[31:0])
+      findings.push_back($sformatf("the run length is %0d, the run without the writes takes %0d",
+                                   rx_log[rx_log.size() - 1][31:0], planned[planned.size() - 1].value[31:0]));
+  endfunction
+
+  // The 64 burst words of the FIR against the direct convolution of fir_data.
+  function automatic void check_convolution(ref string findings [$]);
+    int mismatches = 0;
+    string first = "";
+    for (int n = 0; n < 256; n++) begin
+      longint acc = 0;
+      longint y = 0;
+      bit [15:0] seen = 0;
+      for (int j = 0; j < 64; j++)
+        acc += longint'($signed(fir_data[j])) * longint'($signed(fir_data[64 + n - j + 63]));
+      y = (acc + 32768) >>> 16;
+      if (y > 32767) y = 32767;
+      if (y < -32768) y = -32768;
+      seen = rx_log[n / 4][16 * (n % 4) +: 16];
+      if (seen != y[15:0]) begin
+        if (mismatches == 0) first = $sformatf("y[%0d] = %0d where the convolution gives %0d", n, $signed(seen),
+                                               $signed(y[15:0]));
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) findings.push_back($sformatf("%0d of 256 outputs differ from the convolution, first %s",
+                                                     mismatches, first));
+  endfunction
+
+  // The FIR of the workload, with 60 writes to coefficient words and 20 to sample words.
+  task automatic test_rewrite_fir();
+    rewrite_t writes [$];
+    expect_word_t planned [$];
+    string findings [$];
+    int base = 0;
+    power_up($urandom_range(1));
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    read_case("tests/cases/workload.hex");
+    $readmemh("tests/cases/fir_data.hex", fir_data);
+    send_section(0);
+    wait_sent();
+    cycles(20);
+
+    for (int i = 0; i < FIR_COEFF_WRITES; i++) writes.push_back('{MEM_Y, $urandom_range(FIR_COEFF_WORDS - 1)});
+    for (int i = 0; i < FIR_SAMPLE_WRITES; i++) writes.push_back('{MEM_X, $urandom_range(FIR_SAMPLE_WORDS - 1)});
+    for (int i = writes.size() - 1; i > 0; i--) begin
+      int j = $urandom_range(i);
+      rewrite_t swap = writes[i];
+      writes[i] = writes[j];
+      writes[j] = swap;
+    end
+
+    rx_log.delete();
+    base = start_count;
+    start();
+    check_model();
+    set_aside(planned);
+    wait_start_accepted(base, FIR_WRITE_DELAY);
+    send_rewrites(writes, FIR_GAP_MAX, "rewrite_fir");
+    wait_results();
+    if (rx_log.size() == 65) begin
+      check_convolution(findings);
+      $display("rewrite_fir: %0d writes during the run, status %h", writes.size(), rx_log[64]);
+    end
+    check_planned(planned, findings);
+    report_findings(findings, "rewrite_fir");
+  endtask
+
+  // The one-bundle loop that stores to Y word 500 in every pass, with 20 writes to that word.
+  task automatic test_rewrite_loop();
+    rewrite_t writes [$];
+    expect_word_t planned [$];
+    string findings [$];
+    int base = 0;
+    power_up($urandom_range(1));
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    read_case("tests/cases/rewrite_loop.hex");
+    send_section(0);
+    wait_sent();
+    cycles(20);
+
+    for (int i = 0; i < LOOP_WRITES; i++) writes.push_back('{MEM_Y, LOOP_WORD});
+    rx_log.delete();
+    base = start_count;
+    start();
+    check_model();
+    set_aside(planned);
+    wait_start_accepted(base, LOOP_WRITE_DELAY);
+    send_rewrites(writes, LOOP_GAP_MAX, "rewrite_loop");
+    wait_results();
+    if (rx_log.size() == 2) begin
+      if (rx_log[0][31:0] != planned[0].value[31:0])
+        findings.push_back($sformatf("X word %0d holds the sum %h where the program gives %h", SUM_WORD,
+                                     rx_log[0][31:0], planned[0].value[31:0]));
+      $display("rewrite_loop: %0d writes during the run, sum %h, status %h", writes.size(), rx_log[0][31:0], rx_log[1]);
+    end
+    planned[0].mask = 0;
+    check_planned(planned, findings);
+    report_findings(findings, "rewrite_loop");
+    dump(MEM_Y, LOOP_WORD, 1);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1688,6 +1865,8 @@ module soapberry_tb;
       "errors": test_errors();
       "halt_cause": test_halt_cause();
       "blocked_halt": test_blocked_halt();
+      "rewrite_fir": test_rewrite_fir();
+      "rewrite_loop": test_rewrite_loop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1701,6 +1880,8 @@ module soapberry_tb;
         "errors": test_errors();
         "collide": test_collide();
         "loops": test_cases("loops");
+        "rewrite_fir": test_rewrite_fir();
+        "rewrite_loop": test_rewrite_loop();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

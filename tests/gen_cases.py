@@ -540,6 +540,47 @@ def random_case(seed, count=6):
     write(f"random{seed}.s", HEADER + "\n.section\n".join(sections))
 
 
+# UNCHANGED INPUT WRITES
+
+REWRITE_PASSES = 1000
+
+
+def rewrite_loop_case(seed):
+    """One-bundle loop that sums a sliding window of X halfwords and stores to one Y word."""
+    rng = random.Random(seed)
+    start = [rng.randint(-32768, 32767) for _ in range(8)]
+    samples = [rng.randint(-32768, 32767) for _ in range(4 * ((REWRITE_PASSES + 3 + 3) // 4))]
+    target = [rng.randint(-32768, 32767) for _ in range(4)]
+    lines = [HEADER,
+             f"; A one-bundle loop of {REWRITE_PASSES} passes loads the window at X halfword 400 + i into R4",
+             "; and R5, stores R9 to Y word 500 and adds R4 into R8, so that each pass adds the window",
+             "; loaded four passes before. R8 then goes to X word 900. R8 and R9 start from X word 96,",
+             "; and R4 and R5 from X word 97 for the first four passes.",
+             ".start prog",
+             ".out x, 900, 1",
+             "prog:",
+             "  set xa1, 384 | set ya0, 2000",
+             "  set xa0, 400 | xld p4, a1",
+             "  set xa2, 388",
+             f"  xld p2, a2 | lcount 0, {REWRITE_PASSES}",
+             "  loop 0, body, body_end",
+             "  .nops 7",
+             ".line",
+             "body:",
+             "  xld p2, a0+ | yst r9, a0 | add l0 r8, r8, r4",
+             "body_end:",
+             "  set xa3, 3600",
+             "  xst r8, a3 | halt",
+             ".xdata 96",
+             ".half " + ", ".join(str(v) for v in start),
+             ".xdata 100"]
+    for first in range(0, len(samples), 8):
+        lines.append(".half " + ", ".join(str(v) for v in samples[first:first + 8]))
+    lines.append(".ydata 500")
+    lines.append(".half " + ", ".join(str(v) for v in target))
+    write("rewrite_loop.s", "\n".join(lines) + "\n")
+
+
 # ASSEMBLY
 
 def assemble_all():
@@ -562,6 +603,7 @@ def main():
     modulo_case()
     random_case(1)
     random_case(2)
+    rewrite_loop_case(1000)
     assemble_all()
 
 
