@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=streams +seed=3",
+      "+test=streams +seed=3 +then=burst_wait",
       "+test=reset_core +seed=4",
       "+test=reset_fe +seed=5",
       "+test=reset_min +seed=6",

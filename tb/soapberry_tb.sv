@@ -1842,6 +1842,154 @@ module soapberry_tb;
     dump(MEM_Y, LOOP_WORD, 1);
   endtask
 
+  // RESULT BURST AGAINST AN INPUT WRITE
+  // A halt sends all 1024 words of Y memory while an input packet writes Y words 1000 to 1023
+  // and an X packet follows it. With result_ready high the engine reads in every cycle of the
+  // burst (design review, row M11), so the first write waits: the burst must show the old
+  // words, and the input stream must stall for at least STALL_MIN fe_clk periods, which fills
+  // the input FIFO and its skid buffer. The write lands right after the burst's reads at the
+  // latest, and the stalled words must go on within RESUME_CYCLES fe_clk periods of the status
+  // word. In these runs they go on up to one period before it, and a write that waited until
+  // the status word had been sent would put them about four periods after it. With
+  // result_ready low the engine stops reading once its output FIFO is full, so the writes land
+  // in that gap: every word must be taken within HELD_CYCLES while the burst waits, and the
+  // burst must then show the new words. Dumps after each burst check that no input word was
+  // lost.
+  localparam int BURST_FIRST   = 1000;
+  localparam int BURST_WRITES  = 24;
+  localparam int BEHIND_FIRST  = 200;
+  localparam int BEHIND_WORDS  = 40;
+  localparam int STALL_MIN     = 200;     // fe_clk periods
+  localparam int RESUME_CYCLES = 2;       // fe_clk periods
+  localparam int HELD_CYCLES   = 300;     // clk periods
+  localparam int BURST_WORDS   = 1024;
+
+  // Queues the Y packet and the X packet behind it, both of new words, and gives the Y words.
+  // The burst words that the Y packet writes are left to the checks of the test.
+  function automatic void burst_packets(ref bit [63:0] old_words [$], ref bit [63:0] new_words [$]);
+    bit [63:0] payload [$];
+    int first = model.expected.size() - (BURST_WORDS + 1);
+    old_words.delete();
+    new_words.delete();
+    for (int i = 0; i < BURST_WRITES; i++) begin
+      old_words.push_back(model.peek_word(MEM_Y, BURST_FIRST + i));
+      new_words.push_back({$urandom, $urandom});
+      if (new_words[i] == old_words[i]) new_words[i] = ~old_words[i];
+      model.expected[first + BURST_FIRST + i].mask = 0;
+    end
+    send_packet(3, BURST_FIRST, new_words);
+    for (int i = 0; i < BEHIND_WORDS; i++) payload.push_back({$urandom, $urandom});
+    send_packet(2, BEHIND_FIRST, payload);
+  endfunction
+
+  function automatic void check_burst_words(bit [63:0] words [$], string what);
+    int misses = 0;
+    int first = -1;
+    if (rx_log.size() != BURST_WORDS + 1) begin
+      fail($sformatf("burst_wait: %0d result words came, expected %0d", rx_log.size(), BURST_WORDS + 1));
+      return;
+    end
+    foreach (words[i]) begin
+      if (rx_log[BURST_FIRST + i] != words[i]) begin
+        misses++;
+        if (first < 0) first = BURST_FIRST + i;
+      end
+    end
+    if (misses > 0) fail($sformatf("burst_wait: %0d of burst words %0d to %0d are not %s, the first is word %0d",
+                                   misses, BURST_FIRST, BURST_FIRST + BURST_WRITES - 1, what, first));
+  endfunction
+
+  task automatic test_burst_wait();
+    bit [63:0] line [$];
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    longint words_before = 0;
+    longint status_base = 0;
+    realtime status_time = 0;
+    realtime resume_time = 0;
+    int stall = 0;
+    int longest = 0;
+    int waited = 0;
+    power_up(1);
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 0;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+    line.push_back(HALT_HALFLINE);
+    send_packet(1, DUMP_HALFLINE, line);
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(MEM_Y, 0, BURST_WORDS);
+    wait_sent();
+    cycles(20);
+
+    // READS IN EVERY CYCLE
+    rx_log.delete();
+    words_before = rx_words;
+    status_base = rx_status;
+    start();
+    while (rx_words == words_before) @(posedge clk);
+    burst_packets(old_words, new_words);
+    fork
+      begin
+        while (rx_status == status_base) @(posedge clk);
+        status_time = $realtime;
+      end
+      begin
+        while (tx_queue.size() > 0 || sample_valid) begin
+          @(posedge fe_clk);
+          if (sample_valid && !ready_before) begin
+            stall++;
+          end else if (stall > 0) begin
+            if (stall > longest) begin
+              longest = stall;
+              resume_time = $realtime;
+            end
+            stall = 0;
+          end
+        end
+      end
+    join
+    wait_results();
+    if (longest > 0)
+      $display("burst_wait: stream stalled %0d fe_clk periods, went on %0.2f fe_clk periods after the status word",
+               longest, (resume_time - status_time) / FE_PERIOD);
+    check_burst_words(old_words, "the old words");
+    if (longest < STALL_MIN)
+      fail($sformatf("burst_wait: the input stream stalled only %0d fe_clk periods behind the write during the burst",
+                     longest));
+    else if (resume_time > status_time + RESUME_CYCLES * FE_PERIOD)
+      fail($sformatf("burst_wait: the words behind the write went on %0.2f fe_clk periods after the status word",
+                     (resume_time - status_time) / FE_PERIOD));
+    dump(MEM_Y, BURST_FIRST, BURST_WRITES);
+    dump(MEM_X, BEHIND_FIRST, BEHIND_WORDS);
+
+    // READS HELD BY result_ready
+    set_out(MEM_Y, 0, BURST_WORDS);
+    wait_sent();
+    ready_mode = 3;
+    rx_log.delete();
+    start();
+    while (result_valid !== 1'b1) @(posedge clk);
+    cycles(40);
+    burst_packets(old_words, new_words);
+    waited = 0;
+    while ((tx_queue.size() > 0 || sample_valid) && waited < HELD_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tx_queue.size() > 0 || sample_valid)
+      fail($sformatf("burst_wait: %0d input words still wait %0d clk periods into a burst held by result_ready",
+                     tx_queue.size(), HELD_CYCLES));
+    else
+      $display("burst_wait: every input word taken %0d clk periods into the held burst", waited);
+    cycles(LANDED_CYCLES);
+    ready_mode = 0;
+    wait_results();
+    check_burst_words(new_words, "the new words");
+    dump(MEM_X, BEHIND_FIRST, BEHIND_WORDS);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1867,6 +2015,7 @@ module soapberry_tb;
       "blocked_halt": test_blocked_halt();
       "rewrite_fir": test_rewrite_fir();
       "rewrite_loop": test_rewrite_loop();
+      "burst_wait": test_burst_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1882,6 +2031,7 @@ module soapberry_tb;
         "loops": test_cases("loops");
         "rewrite_fir": test_rewrite_fir();
         "rewrite_loop": test_rewrite_loop();
+        "burst_wait": test_burst_wait();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end
