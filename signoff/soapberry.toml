@@ -83,6 +83,35 @@ name = "halt_cause_drain"
 patch = "tests/faults/halt_cause_drain.patch"
 fails = "bench"
 
+# The hold of release 1.5 costs an issue cycle for an input write that port A has held off,
+# which the collide store case and both unchanged-write tests must catch.
+[[fault]]
+name = "port_b_hold_collide"
+patch = "tests/faults/port_b_hold.patch"
+fails = "bench:run/test=collide"
+
+[[fault]]
+name = "port_b_hold_fir"
+patch = "tests/faults/port_b_hold.patch"
+fails = "bench:run/test=hazards,then=rewrite_fir"
+
+[[fault]]
+name = "port_b_hold_loop"
+patch = "tests/faults/port_b_hold.patch"
+fails = "bench:run/test=modulo,then=rewrite_loop"
+
+# An input write that goes before the result engine's reads, and one that waits for the
+# whole burst to be sent. The burst test must catch both.
+[[fault]]
+name = "burst_write_first"
+patch = "tests/faults/burst_write_first.patch"
+fails = "bench:run/test=streams,seed=3,then=burst_wait"
+
+[[fault]]
+name = "burst_write_late"
+patch = "tests/faults/burst_write_late.patch"
+fails = "bench:run/test=streams,seed=3,then=burst_wait"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
