@@ -551,6 +551,7 @@ def rewrite_loop_case(seed):
     start = [rng.randint(-32768, 32767) for _ in range(8)]
     samples = [rng.randint(-32768, 32767) for _ in range(4 * ((REWRITE_PASSES + 3 + 3) // 4))]
     target = [rng.randint(-32768, 32767) for _ in range(4)]
+    result = [rng.randint(-32768, 32767) for _ in range(4)]
     lines = [HEADER,
              f"; A one-bundle loop of {REWRITE_PASSES} passes loads the window at X halfword 400 + i into R4",
              "; and R5, stores R9 to Y word 500 and adds R4 into R8, so that each pass adds the window",
@@ -576,6 +577,9 @@ def rewrite_loop_case(seed):
              ".xdata 100"]
     for first in range(0, len(samples), 8):
         lines.append(".half " + ", ".join(str(v) for v in samples[first:first + 8]))
+    # The store writes only the low half of X word 900, and the burst sends the whole word.
+    lines.append(".xdata 900")
+    lines.append(".half " + ", ".join(str(v) for v in result))
     lines.append(".ydata 500")
     lines.append(".half " + ", ".join(str(v) for v in target))
     write("rewrite_loop.s", "\n".join(lines) + "\n")
