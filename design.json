@@ -60,14 +60,14 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=streams +seed=3",
+      "+test=streams +seed=3 +then=burst_wait",
       "+test=reset_core +seed=4",
       "+test=reset_fe +seed=5",
       "+test=reset_min +seed=6",
       "+test=collide",
       "+test=blocked_halt +then=loops",
-      "+test=hazards",
-      "+test=modulo",
+      "+test=hazards +then=rewrite_fir",
+      "+test=modulo +then=rewrite_loop",
       "+test=halt_cause +seed=7 +then=errors"
     ]
   },

@@ -944,11 +944,11 @@ module soapberry_tb;
     while ($realtime < start_time + after_cycles * clk_period) @(posedge clk);
   endtask
 
-  // A deferred run whose held input write landed in a bubble. The model's run without the
-  // bubble gives the first burst word that the write changed, and since each word of the
-  // store case logs the loads of two bundles, the bubble lies a few bundles before that word's
-  // pair. The run with the bubble after one of those bundles must give the whole burst, and
-  // it becomes the model.
+  // A deferred run into which an input write landed between two bundles. The model's run
+  // without the write gives the first burst word that the write changed, and since each word
+  // of the store case logs the loads of two bundles, the landing lies a few bundles before that
+  // word's pair. The run with the write landing after one of those bundles, and no issue cycle
+  // lost, must give the whole burst and the run length, and it becomes the model.
   localparam int LANDING_BEFORE = 16;
   localparam int LANDING_AFTER  = 32;
 
@@ -968,7 +968,7 @@ module soapberry_tb;
       if (changed < 0 && ((rx_log[i] ^ e.value) & e.mask) != 0) changed = i;
     end
     if (changed < 0) begin
-      fail($sformatf("%s: the burst is that of a run with no bubble, so the write never landed", what));
+      fail($sformatf("%s: the burst is that of a run without the write, so the write never landed", what));
       return;
     end
     for (longint after = 2 * changed - LANDING_BEFORE; after <= 2 * changed + LANDING_AFTER && found < 0; after++) begin
@@ -985,11 +985,11 @@ module soapberry_tb;
       if (same) found = after;
     end
     if (found < 0) begin
-      fail($sformatf("%s: burst word %0d is the first the write changed, and no bubble after bundle %0d to %0d gives the burst",
+      fail($sformatf("%s: burst word %0d is the first the write changed, and no landing after bundle %0d to %0d gives the burst",
                      what, changed, 2 * changed - LANDING_BEFORE, 2 * changed + LANDING_AFTER));
       return;
     end
-    $display("%s: burst word %0d changed first, the bubble follows bundle %0d of the run", what, changed, found);
+    $display("%s: burst word %0d changed first, the write follows bundle %0d of the run", what, changed, found);
     while (trial.expected.size() > first) void'(trial.expected.pop_back());
     trial.defer_run = 0;
     model = trial;
@@ -1051,9 +1051,9 @@ module soapberry_tb;
     for (int i = 0; i < 400 && i < rx_log.size(); i++) model.poke_word(MEM_Y, i, rx_log[i]);
     dump(MEM_X, 96, 8);
 
-    // Port A stores and loads one word every cycle, so the input write to that word lands
-    // only in a bubble of the core. The burst is checked once it has come, against the run
-    // with the bubble after the bundle that explains it.
+    // Port A stores and loads one word every cycle, and the input write to that word takes it
+    // between two bundles with no cycle lost. The burst is checked once it has come, against
+    // the run with the write after the bundle that explains it.
     read_case("tests/cases/collide_store.hex");
     model.defer_run = 1;
     send_section(0);
@@ -1562,11 +1562,12 @@ module soapberry_tb;
   // BLOCKED HALT
   // The blocked case reads X word 300 on port A in every cycle of a loop far longer than the
   // bench runs. An input write to that word, a halt request and a Y packet follow the start.
-  // The write is held for at most PORT_B_WAIT cycles, so the request and every word behind it
-  // go through. In the halt cause runs a HALT run of 300 bundles raises done about 317 clk
-  // periods after its start word, so the word's crossing and the drain take about 17. A
-  // request takes the same path, and REQUEST_CYCLES allows over three times that.
-  localparam int PORT_B_WAIT     = 5;      // most cycles port A holds off a port-B request
+  // The write does not wait for port A, so the request and every word behind it go through,
+  // and the allowance below still keeps PORT_B_WAIT cycles for it. In the halt cause runs a
+  // HALT run of 300 bundles raises done about 317 clk periods after its start word, so the
+  // word's crossing and the drain take about 17. A request takes the same path, and
+  // REQUEST_CYCLES allows over three times that.
+  localparam int PORT_B_WAIT     = 5;      // cycles allowed for the write to wait
   localparam int REQUEST_CYCLES  = 64;     // request taken to done, the held write aside
   localparam int STATUS_CYCLES   = 16;     // done to the status word, one data word first
   localparam int TAKEN_CYCLES    = 64;     // fe_clk periods for the request word to be taken
@@ -1664,6 +1665,331 @@ module soapberry_tb;
     void'($urandom(seed));
   endtask
 
+  // UNCHANGED INPUT WRITES
+  // Single-word data packets that carry the value their word already holds, sent while a
+  // program runs that reads or stores those words. Such a write changes nothing that the
+  // program computes and costs no issue cycle, so the burst and the status word must be those
+  // of the run without the writes, which the model gives. The model's words are kept aside and
+  // their masks cleared, so that a run with other results comes to the checks below whole.
+  localparam int FIR_WRITE_DELAY   = 100;    // clk periods from the start word to the first write
+  localparam int FIR_COEFF_WRITES  = 60;
+  localparam int FIR_SAMPLE_WRITES = 20;
+  localparam int FIR_COEFF_WORDS   = 16;     // Y words 0 to 15, the modulo buffer
+  localparam int FIR_SAMPLE_WORDS  = 80;     // X words 0 to 79, x[-63] to x[255]
+  localparam int FIR_GAP_MAX       = 34;     // fe_clk periods between packets, at least 4
+  localparam int LOOP_WRITE_DELAY  = 60;
+  localparam int LOOP_WRITES       = 20;
+  localparam int LOOP_GAP_MAX      = 20;
+  localparam int LOOP_WORD         = 500;
+  localparam int SUM_WORD          = 900;
+  localparam int LANDED_CYCLES     = 20;     // clk periods for a word taken at the port to reach memory
+
+  typedef struct {
+    int memory;
+    int word;
+  } rewrite_t;
+
+  // Each packet is queued 4 to gap_max fe_clk periods after the one before, and the last one
+  // must reach memory while the program still runs.
+  task automatic send_rewrites(rewrite_t writes [$], int gap_max, string what);
+    foreach (writes[i]) begin
+      bit [63:0] payload [$];
+      fe_cycles($urandom_range(gap_max, 4));
+      payload.push_back(model.peek_word(writes[i].memory, writes[i].word));
+      send_packet(writes[i].memory == MEM_X ? 2 : 3, writes[i].word, payload);
+    end
+    wait_sent();
+    cycles(LANDED_CYCLES);
+    if (done !== 1'b0) fail($sformatf("%s: the run ended before the last of %0d writes had landed", what, writes.size()));
+  endtask
+
+  function automatic void set_aside(ref expect_word_t planned [$]);
+    planned = model.expected;
+    foreach (model.expected[i]) model.expected[i].mask = 0;
+  endfunction
+
+  // Findings are gathered and reported in one failure, since a simulator may stop at the first.
+  function automatic void report_findings(string findings [$], string what);
+    string text = "";
+    foreach (findings[i]) text = (i == 0) ? findings[i] : {text, ", and ", findings[i]};
+    if (findings.size() > 0) fail($sformatf("%s: %s", what, text));
+  endfunction
+
+  // Burst words against the model's, the run length aside, and the run length on its own.
+  function automatic void check_planned(expect_word_t planned [$], ref string findings [$]);
+    int misses = 0;
+    int first = -1;
+    if (rx_log.size() != planned.size()) begin
+      findings.push_back($sformatf("%0d result words came, expected %0d", rx_log.size(), planned.size()));
+      return;
+    end
+    foreach (planned[i]) begin
+      bit [63:0] mask = planned[i].mask;
+      if (planned[i].status) mask[31:0] = 0;
+      if (((rx_log[i] ^ planned[i].value) & mask) != 0) begin
+        misses++;
+        if (first < 0) first = i;
+      end
+    end
+    if (misses > 0)
+      findings.push_back($sformatf("%0d of %0d result words differ from the model, the first is word %0d: %h, model %h",
+                                   misses, planned.size(), first, rx_log[first], planned[first].value));
+    if (rx_log[rx_log.size() - 1][31:0] != planned[planned.size() - 1].value[31:0])
+      findings.push_back($sformatf("the run length is %0d, the run without the writes takes %0d",
+                                   rx_log[rx_log.size() - 1][31:0], planned[planned.size() - 1].value[31:0]));
+  endfunction
+
+  // The 64 burst words of the FIR against the direct convolution of fir_data.
+  function automatic void check_convolution(ref string findings [$]);
+    int mismatches = 0;
+    string first = "";
+    for (int n = 0; n < 256; n++) begin
+      longint acc = 0;
+      longint y = 0;
+      bit [15:0] seen = 0;
+      for (int j = 0; j < 64; j++)
+        acc += longint'($signed(fir_data[j])) * longint'($signed(fir_data[64 + n - j + 63]));
+      y = (acc + 32768) >>> 16;
+      if (y > 32767) y = 32767;
+      if (y < -32768) y = -32768;
+      seen = rx_log[n / 4][16 * (n % 4) +: 16];
+      if (seen != y[15:0]) begin
+        if (mismatches == 0) first = $sformatf("y[%0d] = %0d where the convolution gives %0d", n, $signed(seen),
+                                               $signed(y[15:0]));
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) findings.push_back($sformatf("%0d of 256 outputs differ from the convolution, first %s",
+                                                     mismatches, first));
+  endfunction
+
+  // The FIR of the workload, with 60 writes to coefficient words and 20 to sample words.
+  task automatic test_rewrite_fir();
+    rewrite_t writes [$];
+    expect_word_t planned [$];
+    string findings [$];
+    int base = 0;
+    power_up($urandom_range(1));
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    read_case("tests/cases/workload.hex");
+    $readmemh("tests/cases/fir_data.hex", fir_data);
+    send_section(0);
+    wait_sent();
+    cycles(20);
+
+    for (int i = 0; i < FIR_COEFF_WRITES; i++) writes.push_back('{MEM_Y, $urandom_range(FIR_COEFF_WORDS - 1)});
+    for (int i = 0; i < FIR_SAMPLE_WRITES; i++) writes.push_back('{MEM_X, $urandom_range(FIR_SAMPLE_WORDS - 1)});
+    for (int i = writes.size() - 1; i > 0; i--) begin
+      int j = $urandom_range(i);
+      rewrite_t swap = writes[i];
+      writes[i] = writes[j];
+      writes[j] = swap;
+    end
+
+    rx_log.delete();
+    base = start_count;
+    start();
+    check_model();
+    set_aside(planned);
+    wait_start_accepted(base, FIR_WRITE_DELAY);
+    send_rewrites(writes, FIR_GAP_MAX, "rewrite_fir");
+    wait_results();
+    if (rx_log.size() == 65) begin
+      check_convolution(findings);
+      $display("rewrite_fir: %0d writes during the run, status %h", writes.size(), rx_log[64]);
+    end
+    check_planned(planned, findings);
+    report_findings(findings, "rewrite_fir");
+  endtask
+
+  // The one-bundle loop that stores to Y word 500 in every pass, with 20 writes to that word.
+  task automatic test_rewrite_loop();
+    rewrite_t writes [$];
+    expect_word_t planned [$];
+    string findings [$];
+    int base = 0;
+    power_up($urandom_range(1));
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 1;
+    ready_percent = 90;
+    read_case("tests/cases/rewrite_loop.hex");
+    send_section(0);
+    wait_sent();
+    cycles(20);
+
+    for (int i = 0; i < LOOP_WRITES; i++) writes.push_back('{MEM_Y, LOOP_WORD});
+    rx_log.delete();
+    base = start_count;
+    start();
+    check_model();
+    set_aside(planned);
+    wait_start_accepted(base, LOOP_WRITE_DELAY);
+    send_rewrites(writes, LOOP_GAP_MAX, "rewrite_loop");
+    wait_results();
+    if (rx_log.size() == 2) begin
+      if (rx_log[0][31:0] != planned[0].value[31:0])
+        findings.push_back($sformatf("X word %0d holds the sum %h where the program gives %h", SUM_WORD,
+                                     rx_log[0][31:0], planned[0].value[31:0]));
+      $display("rewrite_loop: %0d writes during the run, sum %h, status %h", writes.size(), rx_log[0][31:0], rx_log[1]);
+    end
+    planned[0].mask = 0;
+    check_planned(planned, findings);
+    report_findings(findings, "rewrite_loop");
+    dump(MEM_Y, LOOP_WORD, 1);
+  endtask
+
+  // RESULT BURST AGAINST AN INPUT WRITE
+  // A halt sends all 1024 words of Y memory while an input packet writes Y words 1000 to 1023
+  // and an X packet follows it. With result_ready high the engine reads in every cycle of the
+  // burst (design review, row M11), so the first write waits: the burst must show the old
+  // words, and the input stream must stall for at least STALL_MIN fe_clk periods, which fills
+  // the input FIFO and its skid buffer. The write lands right after the burst's reads at the
+  // latest, and the stalled words must go on within RESUME_CYCLES fe_clk periods of the status
+  // word. In these runs they go on up to one period before it, and a write that waited until
+  // the status word had been sent would put them about four periods after it. With
+  // result_ready low the engine stops reading once its output FIFO is full, so the writes land
+  // in that gap: every word must be taken within HELD_CYCLES while the burst waits, and the
+  // burst must then show the new words. Dumps after each burst check that no input word was
+  // lost.
+  localparam int BURST_FIRST   = 1000;
+  localparam int BURST_WRITES  = 24;
+  localparam int BEHIND_FIRST  = 200;
+  localparam int BEHIND_WORDS  = 40;
+  localparam int STALL_MIN     = 200;     // fe_clk periods
+  localparam int RESUME_CYCLES = 2;       // fe_clk periods
+  localparam int HELD_CYCLES   = 300;     // clk periods
+  localparam int BURST_WORDS   = 1024;
+
+  // Queues the Y packet and the X packet behind it, both of new words, and gives the Y words.
+  // The burst words that the Y packet writes are left to the checks of the test.
+  function automatic void burst_packets(ref bit [63:0] old_words [$], ref bit [63:0] new_words [$]);
+    bit [63:0] payload [$];
+    int first = model.expected.size() - (BURST_WORDS + 1);
+    old_words.delete();
+    new_words.delete();
+    for (int i = 0; i < BURST_WRITES; i++) begin
+      old_words.push_back(model.peek_word(MEM_Y, BURST_FIRST + i));
+      new_words.push_back({$urandom, $urandom});
+      if (new_words[i] == old_words[i]) new_words[i] = ~old_words[i];
+      model.expected[first + BURST_FIRST + i].mask = 0;
+    end
+    send_packet(3, BURST_FIRST, new_words);
+    for (int i = 0; i < BEHIND_WORDS; i++) payload.push_back({$urandom, $urandom});
+    send_packet(2, BEHIND_FIRST, payload);
+  endfunction
+
+  function automatic void check_burst_words(bit [63:0] words [$], string what);
+    int misses = 0;
+    int first = -1;
+    if (rx_log.size() != BURST_WORDS + 1) begin
+      fail($sformatf("burst_wait: %0d result words came, expected %0d", rx_log.size(), BURST_WORDS + 1));
+      return;
+    end
+    foreach (words[i]) begin
+      if (rx_log[BURST_FIRST + i] != words[i]) begin
+        misses++;
+        if (first < 0) first = BURST_FIRST + i;
+      end
+    end
+    if (misses > 0) fail($sformatf("burst_wait: %0d of burst words %0d to %0d are not %s, the first is word %0d",
+                                   misses, BURST_FIRST, BURST_FIRST + BURST_WRITES - 1, what, first));
+  endfunction
+
+  task automatic test_burst_wait();
+    bit [63:0] line [$];
+    bit [63:0] old_words [$];
+    bit [63:0] new_words [$];
+    longint words_before = 0;
+    longint status_base = 0;
+    realtime status_time = 0;
+    realtime resume_time = 0;
+    int stall = 0;
+    int longest = 0;
+    int waited = 0;
+    power_up(1);
+    tx_gap_percent = 0;
+    tx_gap_max = 0;
+    ready_mode = 0;
+    fill_memory(MEM_X);
+    fill_memory(MEM_Y);
+    line.push_back(HALT_HALFLINE);
+    send_packet(1, DUMP_HALFLINE, line);
+    write_reg(1, DUMP_HALFLINE * 4);
+    set_out(MEM_Y, 0, BURST_WORDS);
+    wait_sent();
+    cycles(20);
+
+    // READS IN EVERY CYCLE
+    rx_log.delete();
+    words_before = rx_words;
+    status_base = rx_status;
+    start();
+    while (rx_words == words_before) @(posedge clk);
+    burst_packets(old_words, new_words);
+    fork
+      begin
+        while (rx_status == status_base) @(posedge clk);
+        status_time = $realtime;
+      end
+      begin
+        while (tx_queue.size() > 0 || sample_valid) begin
+          @(posedge fe_clk);
+          if (sample_valid && !ready_before) begin
+            stall++;
+          end else if (stall > 0) begin
+            if (stall > longest) begin
+              longest = stall;
+              resume_time = $realtime;
+            end
+            stall = 0;
+          end
+        end
+      end
+    join
+    wait_results();
+    if (longest > 0)
+      $display("burst_wait: stream stalled %0d fe_clk periods, went on %0.2f fe_clk periods after the status word",
+               longest, (resume_time - status_time) / FE_PERIOD);
+    check_burst_words(old_words, "the old words");
+    if (longest < STALL_MIN)
+      fail($sformatf("burst_wait: the input stream stalled only %0d fe_clk periods behind the write during the burst",
+                     longest));
+    else if (resume_time > status_time + RESUME_CYCLES * FE_PERIOD)
+      fail($sformatf("burst_wait: the words behind the write went on %0.2f fe_clk periods after the status word",
+                     (resume_time - status_time) / FE_PERIOD));
+    dump(MEM_Y, BURST_FIRST, BURST_WRITES);
+    dump(MEM_X, BEHIND_FIRST, BEHIND_WORDS);
+
+    // READS HELD BY result_ready
+    set_out(MEM_Y, 0, BURST_WORDS);
+    wait_sent();
+    ready_mode = 3;
+    rx_log.delete();
+    start();
+    while (result_valid !== 1'b1) @(posedge clk);
+    cycles(40);
+    burst_packets(old_words, new_words);
+    waited = 0;
+    while ((tx_queue.size() > 0 || sample_valid) && waited < HELD_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tx_queue.size() > 0 || sample_valid)
+      fail($sformatf("burst_wait: %0d input words still wait %0d clk periods into a burst held by result_ready",
+                     tx_queue.size(), HELD_CYCLES));
+    else
+      $display("burst_wait: every input word taken %0d clk periods into the held burst", waited);
+    cycles(LANDED_CYCLES);
+    ready_mode = 0;
+    wait_results();
+    check_burst_words(new_words, "the new words");
+    dump(MEM_X, BEHIND_FIRST, BEHIND_WORDS);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1687,6 +2013,9 @@ module soapberry_tb;
       "errors": test_errors();
       "halt_cause": test_halt_cause();
       "blocked_halt": test_blocked_halt();
+      "rewrite_fir": test_rewrite_fir();
+      "rewrite_loop": test_rewrite_loop();
+      "burst_wait": test_burst_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1700,6 +2029,9 @@ module soapberry_tb;
         "errors": test_errors();
         "collide": test_collide();
         "loops": test_cases("loops");
+        "rewrite_fir": test_rewrite_fir();
+        "rewrite_loop": test_rewrite_loop();
+        "burst_wait": test_burst_wait();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end
