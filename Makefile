@@ -47,7 +47,7 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/floorplan flow/place.mk flow/scan_stit
 CTS_INPUTS = $(COMMON_INPUTS) $(STAMPS)/place flow/cts.mk flow/cts_detach.tcl flow/cts_repair.tcl \
   constraints/soapberry.sdc
 ROUTE_INPUTS = $(COMMON_INPUTS) $(STAMPS)/cts flow/route.mk flow/route_layers.tcl flow/route_grid.tcl \
-  flow/route_repair.tcl \
+  flow/route_repair.tcl flow/route_resize.tcl \
   tools/route_repair.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(STAMPS)/route
 FINAL_DEF := $(FLOW_BUILD)/$(TOP)_final.def
