@@ -55,7 +55,7 @@ run-eco: eco-constraints
 	grep -E "^frozen|^changed cells|violations = " $(ECO)/eco_first.log | tail -4
 	ECO_START=$(ECO_RESULTS)/first/6_final.odb ECO_SDC=$(ECO_CONSTRAINTS)/soapberry.sdc ECO_OUT=$(ECO_RESULTS) \
 	  $(LAYOUT_TCL) eco/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
-	rm -rf $(ECO_RESULTS)/base*.spef $(ECO_RESULTS)/first
+	rm -rf $(ECO_RESULTS)/base*.spef $(ECO_RESULTS)/routed*.spef $(ECO_RESULTS)/first
 	grep -E "^frozen|^changed cells|violations = " $(ECO)/eco.log | tail -4
 	mkdir -p $(ECO)/flow/logs/ihp-sg13g2/$(TOP)/eco
 	$(LAYOUT_MAKE) WORK_HOME=$(PROJECT)/$(ECO)/flow FLOW_VARIANT=eco do-gds > $(ECO)/gds.log 2>&1 \

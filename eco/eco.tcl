@@ -27,23 +27,26 @@ source $flow/layer_rc.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # EXTRACTED PARASITICS
-# The routed base is extracted once at nominal and read back for each corner with that
+# The routed layout is extracted at nominal and read back for each corner with that
 # corner's capacitance factor as the unit, as the project's timing scripts do.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/base.spef
-set file [open $out/base.spef]
-set nominal [read $file]
-close $file
-foreach corner {slow fast} {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $corner_factors $corner] PF" scaled]} {
-    error "no capacitance unit in $out/base.spef"
-  }
-  set file [open $out/base_$corner.spef w]
-  puts -nonewline $file $scaled
+proc read_corner_parasitics {spef} {
+  upvar #0 corner_factors factors
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  set file [open $spef]
+  set nominal [read $file]
   close $file
-  read_spef -corner $corner $out/base_$corner.spef
+  foreach corner {slow fast} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT [dict get $factors $corner] PF" scaled]} {
+      error "no capacitance unit in $spef"
+    }
+    set file [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
 }
-unset nominal scaled
+read_corner_parasitics $out/base.spef
 report_parasitic_annotation
 
 # FROZEN OBJECTS
@@ -187,6 +190,42 @@ detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
 repair_antennas
 detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
 set antenna_nets [check_antennas]
+
+# SETUP ON THE CORNERS' PARASITICS
+# Slew buffers on long nets and their new routes cost the base's setup slack: on f32 the
+# routed ECO missed by 0.063 ns, where its repair had timed +0.082 ns on the old routes.
+# Cells are only upsized or swapped, against the routes extracted for each corner, every
+# other cell stays locked, and only the nets of changed cells are routed again.
+read_corner_parasitics $out/routed.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set sized [dict create]
+foreach inst [$block getInsts] {
+  dict set sized [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
+set relocked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $sized $name] && [dict get $sized $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend relocked $inst
+  }
+}
+detailed_placement
+foreach inst $relocked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
+repair_antennas
+detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
+set antenna_nets [check_antennas]
+read_corner_parasitics $out/routed.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # FILL AND SUPPLIES
 # Decap cells break the Metal1 spacing rule beside some cells, so the rows take fill cells only.
