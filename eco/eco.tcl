@@ -191,33 +191,45 @@ repair_antennas
 detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
 set antenna_nets [check_antennas]
 
-# SETUP ON THE CORNERS' PARASITICS
+# SLEW AND SETUP ON THE CORNERS' PARASITICS
 # Slew buffers on long nets and their new routes cost the base's setup slack: on f32 the
-# routed ECO missed by 0.063 ns, where its repair had timed +0.082 ns on the old routes.
-# Cells are only upsized or swapped, against the routes extracted for each corner, every
-# other cell stays locked, and only the nets of changed cells are routed again.
+# routed ECO missed by 0.063 ns, where its repair had timed +0.082 ns on the old routes,
+# and the new routes of some slew buffers broke the 0.8 ns limit. Against the routes
+# extracted for each corner, slew is repaired again and cells are only upsized or swapped
+# for setup; every other cell stays locked, and only the nets of changed cells are routed
+# again.
 read_corner_parasitics $out/routed.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set sized [dict create]
-foreach inst [$block getInsts] {
-  dict set sized [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
-set relocked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $sized $name] && [dict get $sized $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend relocked $inst
+# Legalizes the cells that the repair added or resized; every other cell stays where it is.
+proc place_changed_cells {before} {
+  set relocked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend relocked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $relocked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $relocked {
-  $inst setPlacementStatus PLACED
+proc masters {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
 }
+
+set before [masters]
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
+place_changed_cells $before
 global_route -end_incremental
 detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
 repair_antennas
@@ -226,6 +238,27 @@ set antenna_nets [check_antennas]
 read_corner_parasitics $out/routed.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# A new route that goes round a macro stack can still break the slew limit, since the
+# repair places its buffers by the nets' straight spans. Slew is repaired on the new
+# routes and those nets are routed again, for up to three rounds: on f32 the second ECO
+# pass left one pin 0.15 ns over, and one round cleared it.
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  puts "slew round $round: [sta::max_slew_violation_count] pins over the limit"
+  set before [masters]
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
+  repair_antennas
+  detailed_route -output_drc $out/eco_route_drc.rpt -or_seed 1 -verbose 1
+  set antenna_nets [check_antennas]
+  read_corner_parasitics $out/routed.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # FILL AND SUPPLIES
 # Decap cells break the Metal1 spacing rule beside some cells, so the rows take fill cells only.

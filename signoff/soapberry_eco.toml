@@ -18,17 +18,18 @@ sdc = ["build/eco_signoff/constraints/shift.sdc"]
 # The repair shifts a cell to make room for a wider one, and the ECO script puts back only
 # the cells that keep their master, so a resized cell can keep such a shift. The except
 # list holds the shifted cells of the last run and is renewed from the frozen report after
-# each ECO run: run e10 on layout f19 shifted _122653_, and run e11 on layout f23 shifts
-# the three below.
+# each ECO run: run e11 on layout f23 shifted three cells, and run e12 on layout f32 shifts
+# the 15 below.
 [frozen]
 start = "build/eco_signoff/soapberry_base.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["load_slew45679", "rebuffer42100", "rebuffer78992"]
+except = ["_130911_", "load_slew45140", "load_slew67032", "load_slew67069", "load_slew67085",
+          "load_slew72663", "load_slew75265", "load_slew75274", "load_slew80009", "rebuffer14329",
+          "rebuffer22480", "rebuffer35187", "rebuffer40981", "rebuffer47406", "rebuffer55690"]
 reason = """The ECO adds and resizes buffers and reroutes their nets, so the netlist and the base \
-layers change. In run e11 the repair resized 29 cells, and legalization moved three of them, \
-load_slew45679 and rebuffer42100 by one row and rebuffer78992 by 0.48 um, to make room; the \
-frozen report names no other cell that changed. The spare cells are under dont_touch and do not \
-change."""
+layers change. In run e12 the repairs resized cells, and legalization moved 15 of them, \
+each a resized cell, to make room; the frozen report names no other cell that changed. The \
+spare cells are under dont_touch and do not change."""
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
