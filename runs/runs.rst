@@ -253,3 +253,16 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 1 track in the last full route (listed)
      - clean (main rules); extra rules not run
      - 113,816 base, 113,894 ECO instances, fill aside
+   * - 023-portb
+     - 895b132 (RTL), 09c33b9 (f32), 8e74dfc (e12)
+     - layouts f26 to f32 of the release 1.6 RTL at 7.14 ns and placement
+       trials; ECO run e12 on f32; record runs of f32 and e12
+     - -1.006 f26, -0.015 f28, -0.032 f29, -0.258 f30, +0.082 f32, +0.053 e12
+       (flow); +0.012 f28 (slack-only run), +0.075 f32, +0.075 e12
+       (sign-off)
+     - -360.4 f26; 0 f32 and e12
+     - +0.101 f32, +0.087 e12, fast (flow); +0.101 f32, +0.083 e12
+       (sign-off)
+     - 12 tracks in the last full route (listed)
+     - 0 router violations
+     - 113,775 f32, 113,959 e12 instances
