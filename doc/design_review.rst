@@ -300,7 +300,8 @@ for none, and the test or run that covers it. Bench runs are named by their
      - Port B waits at most 5 cycles: after 4 held cycles the memory raises a
        hold, decode loads one cycle into its branch wait, and port A is idle
        one cycle later. The request reaches decode through that register, so
-       issue keeps its inputs.
+       issue keeps its inputs. Release 1.6 replaces the hold: port B's write no longer
+       waits for port A (M12).
      - ``blocked_halt`` (done within 69 cycles of the request, all 101 words
        behind it taken), fails on release 1.4's RTL; ``collide`` store case
    * - M4
@@ -315,7 +316,7 @@ for none, and the test or run that covers it. Bench runs are named by their
        that a running program reads in 4 cycles in a row only while the core
        is halted. Freezing RR to WB for the hold instead was not taken, since
        an enable on the accumulate loop and every stage adds to the paths that
-       set the 7.14 ns period (section "Speed grade").
+       set the 7.14 ns period (section "Speed grade"). Withdrawn in release 1.6 (M12).
      - ``collide`` store case: the model lands the write and adds the bubble
        after the logged bundle, and the logged loads and the run length are
        checked against it
@@ -327,7 +328,7 @@ for none, and the test or run that covers it. Bench runs are named by their
      - medium
      - The memory's request is loaded into decode's branch wait, a register
        that issue already reads. Port B waits at most 5 cycles and takes the
-       word in the sixth.
+       word in the sixth. Removed with the hold in release 1.6 (M12).
      - ``blocked_halt`` and the ``collide`` store case (a 5-cycle wait); setup
        slack of the issue paths in the path table of f23 (fetch align
        +0.105 ns, AGU +0.099 ns, decode and interlock +0.148 ns)
@@ -386,4 +387,39 @@ for none, and the test or run that covers it. Bench runs are named by their
      - The interface specification states that the input write waits while
        the engine reads, at most until the burst ends, and that the engine
        reads only while the core is halted.
-     - no bench case times this wait
+     - ``burst_wait`` (release 1.6): an input packet to the memory that the
+       engine bursts from waits, the FIFO and skid buffer fill, and the words
+       go on by the status word; planted faults ``burst_write_first`` and
+       ``burst_write_late``
+   * - M12
+     - Release 1.5's port-B hold delays every later bundle while the loads
+       already issued land on time, so a bundle after it sees a younger load.
+       The FIR kernel with 80 single-word rewrites of its own coefficient and
+       sample words (same values) gave wrong outputs (y[76] = -11859 where the
+       convolution gives -7482), and a loop that only stores to the written
+       word got a wrong sum. The host rule of release 1.5 did not cover the
+       second case.
+     - high
+     - Port B's write never waits for port A. Where it meets a port-A access
+       on one word, port A makes no access in that bank, the write takes the
+       word, and a load takes that bank's halfwords from port B's output in
+       the macro's write-through mode. The hold and decode's hold input are
+       removed, and the host rule is withdrawn.
+     - bench tests ``rewrite_fir`` and ``rewrite_loop`` (the two cases, with
+       results and run length against the run without the writes) and the
+       ``collide`` store case, each failing on release 1.5's RTL, and the
+       planted fault ``port_b_hold``; ``proofs/dmem_touch`` (writes never
+       wait, a load that meets a write returns the written word, no row on
+       both ports at one edge), which fails on release 1.5's data memory, with
+       two new twins
+   * - M13
+     - A load that meets an input write now depends on the macro's
+       write-through output, and its bank select adds a 2:1 multiplexer to the
+       EX3 load path from the capture registers to the register file.
+     - medium
+     - The write-through mode is in the macro's data sheet truth table (write
+       and read enables together) and in the kit's model, which sends the
+       merged word to the port's output. The select comes from a register, so
+       it adds one multiplexer to the data path only.
+     - ``proofs/dmem_touch`` with the kit's behaviour modelled; the path table
+       of the new layout (run record 023-portb)

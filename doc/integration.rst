@@ -79,8 +79,8 @@ and corner. The timing model keeps no derate, so its early and late
 clock-to-output times differ by at most 3 ps, and it leaves out the
 exceptions between the two clocks. Timing the views in OpenSTA with each
 mode's SDC and each corner's SPEF gave the block's own worst slack of the flow
-on the base layout of release 1.5 (layout f23: +0.024 ns setup at the slow
-corner and +0.104 ns hold at the fast corner, as the flow's own timing).
+on the base layout of release 1.6 (layout f32: +0.082 ns setup at the slow
+corner and +0.101 ns hold at the fast corner, as the flow's own timing).
 
 Placement
 ---------
@@ -120,29 +120,30 @@ the TopMetal1 pins.
 The block has one supply: the SRAMs' array and periphery pins join ``VDD``
 with the cells, so the whole power is drawn from ``VDD`` and returned on
 ``VSS``. In sign-off's workload run (the 64-tap FIR, typical corner 1.2 V
-and 25 C) release 1.5 takes 88.03 mW at 7.14 ns on the base and 88.04 mW on
-the ECO revision (layout f23, ECO run e11). Release 1.4 (tag ``v1.4``) took
-88.96 to 88.97 mW at 7.14 ns, release 1.3 84.99 mW at 7.69 ns and release
-1.2 107.97 mW.
+and 25 C) release 1.6 takes 94.22 mW at 7.14 ns on the base and 94.24 mW on
+the ECO revision (layout f32, ECO run e12). Release 1.5 (tag ``v1.5``) took
+88.03 to 88.04 mW at 7.14 ns, release 1.4 88.96 to 88.97 mW, release 1.3
+84.99 mW at 7.69 ns and release 1.2 107.97 mW. The logic's share rose in
+release 1.6 with 16% more wire in its layout (run record 023-portb).
 
 .. list-table::
    :header-rows: 1
 
    * - group, mW
-     - release 1.4 at 7.14 ns
      - release 1.5 at 7.14 ns
+     - release 1.6 at 7.14 ns
    * - SRAM macros
      - 14.09
      - 14.09
    * - flip-flops
-     - 35.63 to 35.64
      - 35.50 to 35.51
+     - 35.89
    * - logic
-     - 22.57 to 22.58
      - 21.57 to 21.58
+     - 26.66 to 26.69
    * - clock network
-     - 16.67 to 16.68
      - 16.87
+     - 17.58
    * - leakage (inside the groups)
      - 0.02
      - 0.02
@@ -165,8 +166,8 @@ cycles, and the product then counts too few reads. A program macro reads in
 0.143 of the workload's cycles, for example, and the product gives its read
 state 0.021. We therefore also price the counted cycles. A probe bound into
 the RTL's macro wrappers counts the edges of each port by state in the
-workload run. The counts of release 1.5 equal those of releases 1.3 and 1.4,
-since the workload meets no port-B hold, and apart from 2 or 3 clock edges at
+workload run. The counts of release 1.6 equal those of releases 1.3 to 1.5,
+since the workload makes no input write while the core runs, and apart from 2 or 3 clock edges at
 power-up, whose enables are unknown until the first edge in reset and are
 priced at the port's largest energy, they equal those that the macro pins'
 duties give in sign-off's workload runs.
@@ -234,42 +235,42 @@ Workload power in mW, sign-off's figure beside the one from counted cycles:
    :header-rows: 1
 
    * - group
-     - sign-off at 7.14 ns (1.4)
-     - counted at 7.14 ns (1.4)
      - sign-off at 7.14 ns (1.5)
      - counted at 7.14 ns (1.5)
+     - sign-off at 7.14 ns (1.6)
+     - counted at 7.14 ns (1.6)
    * - program macros (4)
      - 0.49
-     - 3.02
+     - 3.03
      - 0.49
      - 3.03
    * - data macros (8)
      - 13.60
-     - 23.99
+     - 24.03
      - 13.60
      - 24.03
    * - all macros
      - 14.09
-     - 27.02
+     - 27.06
      - 14.09
      - 27.06
    * - block
-     - 88.96 to 88.97
-     - 101.89 to 101.90
      - 88.03
      - 101.00
+     - 94.22 to 94.24
+     - 107.19 to 107.21
 
 The counted columns spread the counted energy over sign-off's workload time
 and add the leakage and sign-off's own power of the macros' address, data and
 mask pins and output nets (1.47 mW at 7.14 ns), which the product does not
 change. Their block figure is sign-off's total with the counted macros in
-place of sign-off's. The chip should budget the larger total: 101.0 mW a block
-at 7.14 ns (release 1.5). Sign-off's 88.03 mW is the figure that the power
+place of sign-off's. The chip should budget the larger total: 107.2 mW a block
+at 7.14 ns (release 1.6). Sign-off's 94.22 mW is the figure that the power
 goal of 97.0 mW holds, and the counted total is a budget figure only.
 
-Sign-off's figures of release 1.5 come from the record run of f23 (run record
-021-repairs), those of release 1.4 from the record runs of f19, e10 and f3
-(``runs/signoff.csv`` at commit ccdf9da). The counted ones come from ``make
+Sign-off's figures of release 1.6 come from the record runs of f32 and e12
+(run record 023-portb), those of release 1.5 from the record run of f23 (run
+record 021-repairs, ``runs/signoff.csv`` at commit 5c6d123). The counted ones come from ``make
 macro-power`` with ``MACRO_POWER_RUNS`` naming those record runs (run record
 "SRAM macro power from counted cycles"); release 1.3's figures at 7.69 ns are
 in this file at tag ``v1.3``.
@@ -320,8 +321,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay from the clock port to the register clock pins, with
-extracted parasitics, on the base layout of release 1.5 (layout f23, ``make
-views-clocks``); the ECO revision's tree is the same to 1 ps:
+extracted parasitics, on the base layout of release 1.6 (layout f32, ``make
+views-clocks``); the ECO freezes the tree:
 
 .. list-table::
    :header-rows: 1
@@ -334,38 +335,38 @@ views-clocks``); the ECO revision's tree is the same to 1 ps:
      - SRAM clock advance, least
    * - ``clk``
      - slow
-     - 8,481
-     - 2.200 ns
-     - 2.110 to 2.354 ns
-     - 1.147 ns (at least 0.8)
+     - 8,489
+     - 2.363 ns
+     - 2.216 to 2.485 ns
+     - 1.270 ns (at least 0.8)
    * - ``clk``
      - fast
-     - 8,481
-     - 0.988 ns
-     - 0.934 to 1.084 ns
-     - 0.465 ns (at least 0.35)
+     - 8,489
+     - 1.025 ns
+     - 0.960 to 1.071 ns
+     - 0.500 ns (at least 0.35)
    * - ``fe_clk``
      - slow
      - 802
-     - 1.173 ns
-     - 1.155 to 1.194 ns
+     - 1.405 ns
+     - 1.389 to 1.427 ns
      -
    * - ``fe_clk``
      - fast
      - 802
-     - 0.571 ns
-     - 0.560 to 0.587 ns
+     - 0.636 ns
+     - 0.627 to 0.645 ns
      -
 
 The chip's own clock tree should allow for this insertion at the block's
-clock pins. The port registers lie within 0.060 ns (slow) and 0.021 ns (fast)
-of the mean arrival. Release 1.4's figures (layout f19) are in this file at
-tag ``v1.4``.
+clock pins. The port registers lie within 0.081 ns (slow) and 0.033 ns (fast)
+of the mean arrival. Release 1.5's figures (layout f23) are in this file at
+tag ``v1.5``.
 
 Port timing
 -----------
 
-From the base layout's timing models (layout f23, ``make views``), as ``make
+From the base layout's timing models (layout f32, ``make views``), as ``make
 views-check`` summarizes their arcs, relative to the clock at the block's pin:
 
 .. list-table::
@@ -377,32 +378,32 @@ views-check`` summarizes their arcs, relative to the clock at the block's pin:
      - fast corner
    * - ``sample_data`` setup, hold
      - ``fe_clk``
-     - -0.203 to 0.933 ns, -0.523 to 0.471 ns
-     - -0.126 to 0.196 ns, -0.033 to 0.247 ns
+     - -0.732 to -0.457 ns, 0.754 to 1.002 ns
+     - -0.363 to -0.269 ns, 0.391 to 0.475 ns
    * - ``sample_valid`` setup, hold
      - ``fe_clk``
-     - 0.162 ns, 0.158 ns
-     - -0.044 ns, 0.172 ns
+     - -0.553 ns, 0.842 ns
+     - -0.299 ns, 0.421 ns
    * - ``result_ready`` setup, hold
      - ``clk``
-     - 0.276 ns, 1.407 ns
-     - 0.046 ns, 0.675 ns
+     - 0.040 ns, 1.435 ns
+     - -0.015 ns, 0.669 ns
    * - ``result_data`` clock to output, late
      - ``clk``
-     - 2.761 to 3.119 ns
-     - 1.228 to 1.352 ns
+     - 2.830 to 3.162 ns
+     - 1.240 to 1.345 ns
    * - ``result_valid`` clock to output, late
      - ``clk``
-     - 2.968 ns
-     - 1.307 ns
+     - 3.008 ns
+     - 1.320 ns
    * - ``done`` clock to output, late
      - ``clk``
-     - 3.109 ns
-     - 1.357 ns
+     - 3.433 ns
+     - 1.441 ns
    * - ``sample_ready`` clock to output, late
      - ``fe_clk``
-     - 2.964 ns
-     - 1.292 ns
+     - 2.116 ns
+     - 0.928 ns
 
 ``result_ready`` has 2.71 ns inside the block at 7.14 ns (7.14 less its
 4.2 ns input delay and the 0.23 ns uncertainty).

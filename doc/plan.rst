@@ -248,12 +248,14 @@ Memories
      - as X
 
 Macro area is 4 x 0.0797 + 8 x 0.1507 = 1.524 mm2. The two-port macros have no
-collision logic, so ``soap_dmem`` compares the words of port A and port B and
-holds port B off while they meet, for at most 5 cycles: after 4 held cycles in
-a row the memory asks decode for one cycle without issue (the port-B hold), so
-that port A is idle one cycle later. The request is a register in
-``soap_dmem``, so the hold adds no path from the memories' compare into issue,
-and a run without port-B traffic never holds. BIST inputs are tied inactive, ``A_DLY`` and
+collision logic, so ``soap_dmem`` compares the words of port A and port B. An
+input write is never held off by port A. Where it meets a port-A access on one
+word, port A makes no access in that bank, port B writes the word, and a load
+takes that bank's halfwords from port B's output, which the macro's
+write-through mode (write and read enables together) sets to the written word.
+No row is then accessed on both ports at one edge, the core never waits for
+port B, and the EX3 bank merge gains one select, from a registered flag, in
+front of the two capture registers of each bank. BIST inputs are tied inactive, ``A_DLY`` and
 ``B_DLY`` are tied high, and ``MEN`` is held low while ``scan_en`` is high.
 
 A macro is enabled only when an access needs it. Program memory stays disabled
@@ -380,9 +382,9 @@ Exceptions
 Eight exception commands apply in both sign-off modes, and the constraints
 hold no multicycle path. Sign-off's exception check reports 12 exceptions, which
 matches these eight and the four case analyses, each with its reason and each
-matching paths, over 16,312 of the 54,223 endpoints that the whole sign-off run
-of layout f23 times (record run of release 1.5). The endpoint counts in the
-table are from ``make exception-endpoints`` on f23's routed netlist, by mode. A
+matching paths, over 16,326 of the 54,270 endpoints that the whole sign-off run
+of layout f32 times (record run of release 1.6). The endpoint counts in the
+table are from ``make exception-endpoints`` on f32's routed netlist, by mode. A
 hold false path covers the same pins as the maximum delay with the same start.
 
 .. list-table::
@@ -399,14 +401,14 @@ hold false path covers the same pins as the maximum delay with the same start.
      - every pin it reaches
      - ``set_max_delay -ignore_clock_latency 7.14``
      - 5
-     - 7,776
+     - 7,783
      - asynchronous input, bounded to one ``clk`` period
      - slack check
    * - port ``rst_n``
      - every pin it reaches
      - ``set_false_path -hold``
      - 5
-     - 7,776
+     - 7,783
      - no removal window to hold
      - reset release and clocked reset proofs in ``func``, shift reset timing
        check in ``shift`` (both below)
@@ -458,12 +460,12 @@ The ``flow`` mode adds a maximum delay and a hold false path from
 exceptions cover every reset pin. Sign-off does not read that mode.
 
 The large count comes from ``shift``. With the synchronizers bypassed, the two
-reset exceptions cover 7,776 and 214 pins there. The crossing exceptions cover
+reset exceptions cover 7,783 and 214 pins there. The crossing exceptions cover
 77 endpoints in each mode: 7 into ``fe_clk`` (the read pointer's synchronizer,
 the read enable, the core reset seen by the front end and the clear of
 ``sample_ready``) and 70 into ``clk`` (the write pointer's synchronizer and the
 64 bits of the register that takes a FIFO word). The split by capture clock
-below comes from ``make exception-endpoints`` on f23's routed netlist.
+below comes from ``make exception-endpoints`` on f32's routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +490,9 @@ below comes from ``make exception-endpoints`` on f23's routed netlist.
      - 2
    * - ``shift``
      - ``rst_n``
-     - 7,769
+     - 7,777
      - 2
-     - 5
+     - 4
    * - ``shift``
      - ``fe_rst_n``
      - 2
@@ -509,7 +511,7 @@ first stages of the reset synchronizers. To see what they hide, ``make
 exception-endpoints`` also times the final netlist at the fast corner on the
 parasitics that sign-off extracted, with only these two hold false paths
 lifted. The input delay of 0 on each reset then places its change at the clock
-edge. The figures below are those of layout f23 on its record run's
+edge. The figures below are those of layout f32 on its record run's
 parasitics.
 
 .. list-table::
@@ -524,22 +526,22 @@ parasitics.
      - ``rst_n``
      - 3
      - 3
-     - -0.367 ns, ``u_core_reset.sync_stages[0]``
+     - -0.304 ns, ``u_port_reset.sync_last``
    * - ``func``
      - ``fe_rst_n``
      - 3
      - 0
-     - +0.527 ns
+     - +0.271 ns
    * - ``shift``
      - ``rst_n``
-     - 7,769
-     - 487
-     - -0.425 ns, ``u_xagu.modifier[41]``
+     - 7,777
+     - 352
+     - -0.408 ns, ``u_lane1.wb_result[39]``
    * - ``shift``
      - ``fe_rst_n``
      - 212
      - 0
-     - +0.527 ns
+     - +0.271 ns
 
 In ``func`` the checks sit on the first stages of the synchronizers, and a
 change inside their window is what a synchronizer is for. The proof
@@ -595,7 +597,7 @@ Crossing exceptions
 
 The crossing exceptions and the reset paths between the clocks in ``func``
 are covered by sign-off's crossings check as far as it judges structure. In the
-record run of layout f23 it passed 11 of 11 items: the Gray pointer
+record run of layout f32 it passed 11 of 11 items: the Gray pointer
 synchronizers (8 crossings), the FIFO words qualified by the synchronized
 write pointer (512), the chains of ``fe_rst_n`` (2, 1 and 2), of ``rst_n`` (3),
 of the core reset into ``fe_clk`` (1) and of the synchronized front-end reset
@@ -697,6 +699,25 @@ the chip. Static IR drop is analysed with the grid fed where the chip's
 TopMetal2 straps would cross the TopMetal1 pins, at the pitch stated in the
 integration notes, and must stay within 3% per rail. The chip's own grid takes
 its share of drop above that.
+
+Repair after routing
+--------------------
+
+Timing is repaired at each stage on the parasitics that the stage has:
+placement estimates, then global routes, then the extracted detailed routes.
+After detailed routing the router's repair extracts at nominal, repairs setup
+against a 0.5 ns margin for the slow corner's 12% more wire capacitance, routes
+again, and keeps every round that gains. The routes are then extracted once
+more and read for each corner with its capacitance factor, as sign-off reads
+them, and cells are only upsized or swapped for 0.08 ns of setup slack at the
+slow corner, so that only the nets of the changed cells are routed again
+(``flow/route_resize.tcl``). The ECO revision does the same after its own
+routing, with 0.05 ns, every cell that keeps its master staying locked, and
+then repairs slew on the new routes for up to three rounds, since a buffer
+placed by its net's straight span can get a route round a macro stack. Both
+steps came with release 1.6, whose first layout missed setup by 1.006 ns after
+routing with 13% more wire than release 1.5's placement (run record
+023-portb).
 
 Spare cells
 -----------
@@ -1122,6 +1143,13 @@ waits at most 5 cycles. It also takes in the halt cause of the fix revision
 1.5 is that of commit 28fc034; the outline, the ports and every rule of the
 interface specification outside those changes stand, and the FIR still takes
 4,124 cycles.
+
+Release 1.6 changes the RTL once more (design review row M12): port B of a
+data memory no longer waits for port A at all, so release 1.5's port-B hold,
+which delayed later bundles and let them see younger loads, is taken out. The
+RTL of release 1.6 is that of commit 895b132. The FIR takes 4,124 cycles, and
+every rule of the interface specification outside the data memory's port B
+stands.
 
 ECO revision
 ------------

@@ -266,3 +266,12 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 12 tracks in the last full route (listed)
      - 0 router violations
      - 113,775 f32, 113,959 e12 instances
+   * - 024-release
+     - 7d05756
+     - release sign-off of the two revisions at 7.14 ns (release 1.6)
+     - +0.075 base, +0.075 ECO (sign-off)
+     - 0
+     - +0.101 base, +0.083 ECO, fast (sign-off)
+     - 12 tracks in the last full route (listed)
+     - clean (main rules); extra rules not run
+     - 113,775 base, 113,959 ECO instances, fill aside
