@@ -96,6 +96,10 @@ wire than release 1.5's (f21, whose placement f23 kept):
    * - f27
      - f26 with the parser's registers kept where every layout up to f25 had them
      - 10,184,114
+   * - seeded
+     - f27's floorplan, every register started where f23's global placement
+       put it, then placed on from there
+     - 10,079,118
    * - p1, p2
      - f26 with the register file's registers in a region (core centre, f23's box)
      - 11,439,381 and 11,616,595
@@ -149,9 +153,9 @@ moved), with setup +0.053 ns and hold +0.087 ns at the fast corner with 60 ps
 uncertainty in the flow; legalization moved 15 resized cells, which the frozen
 check lists.
 
-The slew chain also shows a cost of the new placement: the port-B input
-registers of the X memory (``b_din``) sit by the parser near the sample pins,
-north of the stack, rather than by their macro pins, so their nets to the
+The slew chain also shows a cost of the new placement: some of the X memory's
+port-B input registers (``b_din``) sit north of the stack, toward the parser
+by the sample pins, rather than by their macro pins, so their nets to the
 lower bank run round the stack. The floorplan groups only the capture
 registers in the bank channels.
 
