@@ -112,6 +112,13 @@ name = "burst_write_late"
 patch = "tests/faults/burst_write_late.patch"
 fails = "bench:run/test=streams,seed=3,then=burst_wait"
 
+# The outer loop's pass count stepped down from the inner loop's count. Only ERR_BRANCH
+# shows it; the two nested-loop branch sections of the errors case must catch it.
+[[fault]]
+name = "outer_count_from_inner"
+patch = "tests/faults/outer_count_from_inner.patch"
+fails = "bench:run/test=halt_cause,seed=7,then=errors"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -1235,6 +1235,7 @@ module soapberry_tb;
     bit [63:0] payload [$];
     int base = 0;
     test_cases("errors");
+    run_case("tests/cases/loop_branch.hex");
 
     // Unknown packet types; the payload must not be taken as headers.
     payload.delete();
