@@ -275,3 +275,13 @@ Every figure is the slow corner in ``func`` unless stated. Layout runs use
      - 12 tracks in the last full route (listed)
      - clean (main rules); extra rules not run
      - 113,775 base, 113,959 ECO instances, fill aside
+   * - 025-loop-branch
+     - 1c50dfc
+     - bench case for ERR_BRANCH after nested loops of different counts and
+       its planted fault; release sign-off of the two revisions at 7.14 ns
+     - +0.075 base, +0.075 ECO (sign-off)
+     - 0
+     - +0.101 base, +0.083 ECO, fast (sign-off)
+     - 12 tracks in the last full route (listed)
+     - clean (main rules); extra rules not run
+     - 113,775 base, 113,959 ECO instances, fill aside
